@@ -1,0 +1,11 @@
+include = "signoff/hwq_stop.limits.toml"
+design = "designs/hwq_stop.json"
+
+[files]
+synth = "build/stop/synth/hwq_stop.v"
+odb = "build/stop/final/hwq_stop.odb"
+gds = "build/stop/final/hwq_stop.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.sv"]
