@@ -128,3 +128,25 @@ Offset  Name           Acc   Fields
 ======  =============  ====  ======================================================
 
 A start written while ``bist_mode`` is low or a run is busy is ignored.
+
+Register access rules
+~~~~~~~~~~~~~~~~~~~~~
+
+* A queue or handle at or above ``QUEUES`` reads zero, ignores writes and is
+  never counted as a rejected write.
+* An event on the edge where software clears its counter counts after the
+  clear.
+* CONTROL reads back what was written. A threshold of 0 acts as 1, and a mark
+  wait of 0 lets a station mark on its first refused cycle.
+* A configuration write takes effect on the edge after the stop receives it,
+  as if between two flits. Software must disable a queue or handle before
+  changing its other fields.
+
+MBIST and functional traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stops ignore MBIST commands while ``bist_mode`` is low. A clear command
+resets the stop's eight fail flags and wins over a compare on the same edge.
+The data bit of a command is copied to all 64 bits of every macro. Client
+reads during a run still answer in four cycles, with undefined data, and
+advance the read pointer, so software resets the tables after MBIST.

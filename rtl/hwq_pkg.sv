@@ -51,4 +51,25 @@ package hwq_pkg;
   // MBIST command broadcast
   localparam int BIST_ADDR_BITS = 7;
 
+  // Stop memory: four banks of two 64-bit macros, 128 entries each
+  localparam int BANKS = 4;
+  localparam int BANK_ADDR_BITS = 7;
+  localparam int MACROS = 8;
+
+  // Client port: response buffer entries, and bits to count them
+  localparam int RESPONSE_ENTRIES = 6;
+  localparam int RESPONSE_BITS = 3;
+
+  // CONTROL reset values
+  localparam logic [4:0] THRESHOLD_RESET = 5'd16;
+  localparam logic [7:0] MARK_WAIT_RESET = 8'd16;
+
+  // Stop registers, word offsets
+  localparam logic [11:0] REG_CONTROL = 12'h200;
+  localparam logic [11:0] REG_WRITE_DROPS = 12'h201;
+  localparam logic [11:0] REG_FLIT_DROPS = 12'h202;
+  localparam logic [11:0] REG_ERRORS = 12'h203;
+  localparam logic [11:0] REG_BIST_STATUS = 12'h204;
+  localparam logic [11:0] REG_STOP_INFO = 12'h205;
+
 endpackage

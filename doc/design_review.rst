@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. A second reading of the plan added
+cases DR-10 to DR-13. Each row gives the failing case, the fix now in the
+specification and the bench run or flow step that covers it. Bench runs are
+named by their plusargs (``test=directed`` and so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - With an empty-queue trigger, eager consumers send an update every
+       three cycles per stop, each link carries about 3 flits a cycle and
+       the data rate falls to about 0.2.
+     - Updates only when the read pointer is min(T, size) past the last one
+       sent, T = 16 after reset, no empty trigger and no idle flush.
+     - ``test=workload`` (rate of every stop), ``test=directed`` (queue
+       smaller than T), message model (deadlock).
+   * - DR-2
+     - high
+     - A separate SRAM address register makes the read five cycles.
+     - The queue lookup drives ``raddr_in`` directly and the macro's input
+       latch is the second stage.
+     - ``test=latency`` and ``test=directed`` (exactly 4 cycles, empty and
+       not), SRAM path slack report.
+   * - DR-3
+     - medium
+     - Without ``client_rsp_ready`` a stalled cluster loses a response whose
+       slot was already returned to the producer.
+     - ``client_rsp_ready`` and a six-entry response buffer, with
+       ``client_rd_ready`` registered from the free count.
+     - ``test=random`` and ``test=directed`` (long stalls, in order).
+   * - DR-4
+     - medium
+     - Pass-through first starves a station between two streaming stops, and
+       the gateway behind stop 7.
+     - Injection mark after W waiting cycles, with the freed slot reserved
+       for the marking station by its ring phase.
+     - ``test=starvation`` (wait bound W + 24), message model.
+   * - DR-5
+     - medium
+     - A 48-entry queue with 10-bit pointers overwrites an unread entry at
+       the wrap, because 1,024 is not a multiple of 48.
+     - Sizes are powers of two, given as a size code. A code above 9 is
+       rejected and counted.
+     - ``test=directed`` (run across the wrap, rejected code).
+   * - DR-6
+     - medium
+     - A write to an unprogrammed handle blocks the write channel for ever,
+       and a handle re-pointed with a write waiting delivers it to the wrong
+       queue.
+     - Such writes are accepted, dropped and counted. Disabling a handle
+       drops its waiting write.
+     - ``test=directed`` (bad handle, then a good write within 20 cycles,
+       WRITE_DROPS reads 1).
+   * - DR-7
+     - medium
+     - Reset falls just before an edge while both valids are high, the
+       registered readys are still 1, and the cluster sees handshakes that
+       the reset then clears.
+     - Ready and valid outputs are cleared one edge before the logic behind
+       them is reset. Reads in flight get no response.
+     - ``test=resets`` (no handshake on an edge where the logic is in
+       reset, at random phases).
+   * - DR-8
+     - medium
+     - Eight gateway queues with their own buffers do not fit the top's 2,800
+       flops.
+     - A shared pool of eight entries with sizes set by software. The top's
+       flops are listed by unit.
+     - Flop count at the top's first synthesis, ``test=gateway``.
+   * - DR-9
+     - medium
+     - The die width left out the west column and the east block, so the
+       aspect and the return path were understated.
+     - Channels of 4 um, fabric about 1,072 x 97 um, return legs up to
+       about 335 um.
+     - Floorplan check on the placed design (aspect, channels).
+   * - DR-10
+     - medium
+     - A pool of six egress entries for eight producing stops leaves two
+       stops without a path to the NoC, or two queues sharing an entry.
+     - Exactly eight entries. The other units of the top were trimmed to
+       fit (egress table keeps a read count in place of a sent pointer, one
+       NoC input register).
+     - ``test=directed`` (all eight egress queues at once), flop count.
+   * - DR-11
+     - high
+     - A late update from the old queue of a re-pointed handle sets its
+       occupancy to 949 and blocks it for ever.
+     - The update carries the consumer's queue in its tag, and a handle
+       takes only updates from its own destination queue. Others are
+       dropped and counted.
+     - ``test=directed`` (re-pointed handle keeps writing), message model.
+   * - DR-12
+     - high
+     - Flits to endpoints 9 to 15 circulate for ever, fill all twelve slots
+       and stop the ring.
+     - The gateway station discards and counts every flit with a destination
+       above 8. A discarded marked flit leaves a reserved slot.
+     - ``test=directed`` (data and updates to endpoint 9).
+   * - DR-13
+     - medium
+     - A reset that asserts asynchronously changes ready and valid inside
+       the cluster's setup window.
+     - Reset is synchronized on assertion too. The outputs are cleared on one
+       edge and the logic on the next, and the minimum reset length counts
+       these cycles.
+     - ``test=resets``, static timing of the ready and valid outputs as
+       ordinary register outputs.
