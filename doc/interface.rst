@@ -116,6 +116,9 @@ Offset          Name           Acc   Fields
                                      [31:16] flits with bad parity
 ==============  =============  ====  ===============================================
 
+An INGRESS_CONFIG write with a size code above 9 is ignored. The gateway has
+no register that counts it.
+
 Control registers (target 9)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
