@@ -68,7 +68,8 @@
   "flow": {
     "config": "flow/ring/config.mk",
     "sdc": [
-      "flow/sdc/hwq_ring.sdc"
+      "flow/sdc/hwq_ring_func.sdc",
+      "flow/sdc/hwq_ring_ports.sdc"
     ]
   },
   "goal": {

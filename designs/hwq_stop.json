@@ -56,7 +56,8 @@
   "flow": {
     "config": "flow/stop/config.mk",
     "sdc": [
-      "flow/sdc/hwq_stop.sdc"
+      "flow/sdc/hwq_stop_func.sdc",
+      "flow/sdc/hwq_stop_ports.sdc"
     ]
   },
   "goal": {
