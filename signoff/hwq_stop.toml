@@ -1,10 +1,10 @@
 include = "signoff/hwq_stop.limits.toml"
 design = "designs/hwq_stop.json"
 
+# Placed database until the routed one exists
 [files]
-synth = "build/stop/synth/hwq_stop.v"
-odb = "build/stop/final/hwq_stop.odb"
-gds = "build/stop/final/hwq_stop.gds"
+synth = "build/stop/1_synth.v"
+odb = "build/stop/3_3_place.odb"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -21,3 +21,52 @@ sdc = ["flow/sdc/hwq_stop_mbist.sdc", "flow/sdc/hwq_stop_ports.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/hwq_stop_shift.sdc", "flow/sdc/hwq_stop_ports.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are built by the flow after synthesis"
+
+# Every port, clocks and reset too
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Client port, abutted cluster on the north edge
+[[timing.port]]
+name = "client_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# Ring between abutted stops: the ring register keeps a quarter of the cycle
+[[timing.port]]
+name = "ring_*"
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 75.0]
+
+# South pins from and to the top's stages in the south strip
+[[timing.port]]
+name = "cfg_*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "bist_*"
+input_pct = [0.0, 60.0]
+
+# scan_en fans out unregistered to every scan flop
+[[timing.port]]
+name = "scan_en"
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+# Tied to constants by the top
+[[timing.port]]
+name = "stop_id*"
+input_ns = [0.0, 0.1]

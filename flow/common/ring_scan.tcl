@@ -1,0 +1,225 @@
+# Scan for the ring top: two clock domains, so one chain carries a lockup latch,
+# and every synchronizer's first stage is followed in its chain by its second.
+
+source [file join [file dirname [info script]] scan.tcl]
+
+# Every plain flop becomes a scan flop, with SE on the scan enable port
+proc ring_scan_swap {enable_port} {
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm $enable_port] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set twin [scan_twin [$inst getMaster]]
+    if {$twin eq ""} {
+      continue
+    }
+    set name [$inst getName]
+    set group [$inst getGroup]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+      [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm SE] connect $enable
+    # The new instance keeps the old one's fence
+    if {$group ne "NULL"} {
+      $group addInst $inst
+    }
+    incr swapped
+  }
+  global_connect
+  puts "ring_scan_swap: $swapped flops swapped"
+  return $swapped
+}
+
+# The clock port behind a clock pin, through clock gates and buffers
+proc ring_clock_root {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "ring_clock_root: [$net getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "ring_clock_root: [$net getName] comes from $master"
+    }
+  }
+}
+
+# Order units greedily, each next to the last, starting from a point
+proc ring_scan_walk {units x y} {
+  set ordered {}
+  while {[llength $units] > 0} {
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach unit $units {
+      set distance [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set unit [lindex $units $best]
+    lappend ordered $unit
+    lassign $unit x y
+    set units [lreplace $units $best $best]
+  }
+  return $ordered
+}
+
+# Stitch count chains on in_bus[first + n] to out_bus[first + n]. The ctl_clk flops
+# open the first chain and a DLLx1 holds their last bit for half a ctl_clk cycle
+# before the clk flops take over. A synchronizer, found by its wrapper's stage1
+# and sync_out registers, stays together as one unit.
+proc ring_scan_stitch {first count max_length in_bus out_bus slow_clock buffer_cell} {
+  set block [ord::get_db_block]
+  set flops [scan_flops]
+
+  # Units: a lone flop, or a synchronizer's two stages
+  set by_register {}
+  foreach flop $flops {
+    regsub {\$.*$} [$flop getName] {} register
+    dict set by_register $register $flop
+  }
+  set partner {}
+  dict for {register flop} $by_register {
+    if {[regexp {^(.*)\.stage1(\[\d+\])?$} $register -> prefix bit]} {
+      if {![dict exists $by_register $prefix.sync_out$bit]} {
+        error "ring_scan_stitch: no second stage for $register"
+      }
+      dict set partner [$flop getName] [dict get $by_register $prefix.sync_out$bit]
+    }
+  }
+  set seconds [lmap second [dict values $partner] { $second getName }]
+  set slow_units {}
+  set fast_units {}
+  foreach flop $flops {
+    set name [$flop getName]
+    if {$name in $seconds} {
+      continue
+    }
+    set members [list $flop]
+    if {[dict exists $partner $name]} {
+      lappend members [dict get $partner $name]
+    }
+    set unit [list {*}[inst_center $flop] $members]
+    if {[ring_clock_root [$flop findITerm CLK]] eq $slow_clock} {
+      lappend slow_units $unit
+    } else {
+      lappend fast_units $unit
+    }
+  }
+
+  # Chain lengths
+  set total [llength $flops]
+  set slow_count 0
+  foreach unit $slow_units {
+    incr slow_count [llength [lindex $unit 2]]
+  }
+  set length [expr {($total + $count - 1) / $count}]
+  if {$length > $max_length} {
+    error "ring_scan_stitch: $total flops need chains of $length, over $max_length"
+  }
+
+  # Walk from the first chain's input pin through the ctl_clk flops, then on through the clk flops
+  set pin_box [[lindex [[$block findBTerm "$in_bus\[$first\]"] getBPins] 0] getBBox]
+  set slow_walk [ring_scan_walk $slow_units [$pin_box xMin] [$pin_box yMin]]
+  lassign [lindex $slow_walk end] x y
+  set fast_walk [ring_scan_walk $fast_units $x $y]
+
+  set lengths {}
+  set position 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set port [expr {$first + $chain}]
+    set in_port [$block findBTerm "$in_bus\[$port\]"]
+    set net [$in_port getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "$in_bus\[$port\]"]
+      $in_port connect $net
+    }
+    set input_buffer [buffer_input [$in_port getName] $buffer_cell]
+    set net [[$input_buffer findITerm Y] getNet]
+    set chain_length 0
+
+    if {$chain == 0} {
+      foreach unit $slow_walk {
+        foreach flop [lindex $unit 2] {
+          connect_pin $flop SI $net
+          set net [[$flop findITerm QN] getNet]
+          incr chain_length
+        }
+      }
+      set last [lindex $slow_walk end 2 end]
+      set clock_net [[$block findBTerm $slow_clock] getNet]
+      set lockup [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] scan_lockup_$port]
+      [$lockup findITerm D] connect $net
+      [$lockup findITerm CLK] connect $clock_net
+      set net [odb::dbNet_create $block scan_lockup_${port}_q]
+      [$lockup findITerm Q] connect $net
+      $lockup setLocation {*}[$last getLocation]
+      $lockup setPlacementStatus PLACED
+    }
+
+    # Whole units only, so a synchronizer never ends a chain on its first stage
+    while {$position < [llength $fast_walk]} {
+      set members [lindex $fast_walk $position 2]
+      if {$chain < $count - 1 && $chain_length + [llength $members] > $length} {
+        break
+      }
+      foreach flop $members {
+        connect_pin $flop SI $net
+        set net [[$flop findITerm QN] getNet]
+        incr chain_length
+      }
+      incr position
+    }
+    if {$chain_length > $max_length} {
+      error "ring_scan_stitch: chain $port has $chain_length flops, over $max_length"
+    }
+
+    # The last QN replaces the tie on the scan output
+    set out_port "$out_bus\[$port\]"
+    set sink [tied_input $out_port]
+    if {$sink eq ""} {
+      error "ring_scan_stitch: $out_port is not tied off in the netlist"
+    }
+    $sink disconnect
+    $sink connect $net
+    lappend lengths $chain_length
+    puts "ring_scan_stitch: chain $port, $chain_length flops[expr {$chain == 0 ? ", $slow_count on $slow_clock before the lockup latch" : ""}]"
+  }
+
+  # Drop tie cells that drive nothing now
+  foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      set net [[$inst getFirstOutput] getNet]
+      if {$net eq "NULL"} {
+        odb::dbInst_destroy $inst
+      } elseif {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  global_connect
+  return $lengths
+}
