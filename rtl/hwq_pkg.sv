@@ -2,7 +2,7 @@
 package hwq_pkg;
 
   // Queues and credit handles per endpoint
-  localparam int QUEUES = 32;
+  localparam int QUEUES = 28;
   localparam int QUEUE_BITS = 5;
 
   // Endpoints: stops 0 to 7, gateway 8

@@ -7,7 +7,8 @@ package hwq_ref_model;
   // Arrays of queues are sized to a power of two, because Verilator 5.046
   // pushes onto a copy when the index of such an array needs a bounds check
   localparam int ENDPOINT_SLOTS = 16;
-  localparam int QUEUES = 32;
+  localparam int QUEUES = 28;
+  localparam int QUEUE_SLOTS = 32;
   localparam int GATEWAY_QUEUES = 8;
   localparam int POINTER_WRAP = 1024;
   localparam int COUNTER_MAX = 'hffff;
@@ -119,7 +120,7 @@ package hwq_ref_model;
     int mark_wait [ENDPOINTS];
 
     // Traffic
-    hwq_entry contents [ENDPOINT_SLOTS][QUEUES][$];
+    hwq_entry contents [ENDPOINT_SLOTS][QUEUE_SLOTS][$];
     hwq_entry waiting [ENDPOINT_SLOTS][$];
     int reads [ENDPOINTS][QUEUES];
     int writes [ENDPOINTS][QUEUES];
