@@ -23,6 +23,7 @@ early: stop-global ring-synth
 
 # Protocol models, outside CI
 model:
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) -C model
 
 # Four-state reset check
