@@ -1,5 +1,4 @@
-# Scan for the ring top: two clock domains, so one chain carries a lockup latch,
-# and every synchronizer's first stage is followed in its chain by its second.
+# Scan chains of the ring top, with a lockup latch between its two clock domains
 
 source [file join [file dirname [info script]] scan.tcl]
 
@@ -90,7 +89,7 @@ proc ring_scan_walk {units x y} {
 # open the first chain and a DLLx1 holds their last bit for half a ctl_clk cycle
 # before the clk flops take over. A synchronizer, found by its wrapper's stage1
 # and sync_out registers, stays together as one unit.
-proc ring_scan_stitch {first count max_length in_bus out_bus slow_clock buffer_cell} {
+proc ring_scan_stitch {first count max_length in_bus out_bus slow_clock} {
   set block [ord::get_db_block]
   set flops [scan_flops]
 
@@ -146,8 +145,39 @@ proc ring_scan_stitch {first count max_length in_bus out_bus slow_clock buffer_c
   lassign [lindex $slow_walk end] x y
   set fast_walk [ring_scan_walk $fast_units $x $y]
 
-  set lengths {}
+  # Cut the walk into chains of whole units, so a synchronizer never ends a chain on its first stage
+  set pieces {}
   set position 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set piece {}
+    set piece_length [expr {$chain == 0 ? $slow_count : 0}]
+    while {$position < [llength $fast_walk]} {
+      set members [lindex $fast_walk $position 2]
+      if {$chain < $count - 1 && $piece_length + [llength $members] > $length} {
+        break
+      }
+      lappend piece $members
+      incr piece_length [llength $members]
+      incr position
+    }
+
+    # Out along every other unit and back along the rest, so the chain ends where it began, near the scan
+    # pins, and no chain end has a long wire to its scan_out pin
+    set outbound {}
+    set inbound {}
+    set index 0
+    foreach members $piece {
+      if {$index % 2 == 0} {
+        lappend outbound $members
+      } else {
+        lappend inbound $members
+      }
+      incr index
+    }
+    lappend pieces [concat $outbound [lreverse $inbound]]
+  }
+
+  set lengths {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set port [expr {$first + $chain}]
     set in_port [$block findBTerm "$in_bus\[$port\]"]
@@ -156,8 +186,6 @@ proc ring_scan_stitch {first count max_length in_bus out_bus slow_clock buffer_c
       set net [odb::dbNet_create $block "$in_bus\[$port\]"]
       $in_port connect $net
     }
-    set input_buffer [buffer_input [$in_port getName] $buffer_cell]
-    set net [[$input_buffer findITerm Y] getNet]
     set chain_length 0
 
     if {$chain == 0} {
@@ -179,18 +207,12 @@ proc ring_scan_stitch {first count max_length in_bus out_bus slow_clock buffer_c
       $lockup setPlacementStatus PLACED
     }
 
-    # Whole units only, so a synchronizer never ends a chain on its first stage
-    while {$position < [llength $fast_walk]} {
-      set members [lindex $fast_walk $position 2]
-      if {$chain < $count - 1 && $chain_length + [llength $members] > $length} {
-        break
-      }
+    foreach members [lindex $pieces $chain] {
       foreach flop $members {
         connect_pin $flop SI $net
         set net [[$flop findITerm QN] getNet]
         incr chain_length
       }
-      incr position
     }
     if {$chain_length > $max_length} {
       error "ring_scan_stitch: chain $port has $chain_length flops, over $max_length"
@@ -223,3 +245,4 @@ proc ring_scan_stitch {first count max_length in_bus out_bus slow_clock buffer_c
   global_connect
   return $lengths
 }
+

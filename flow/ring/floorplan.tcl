@@ -1,0 +1,208 @@
+# Ring top floorplan: the fabric strip, the stops in one row, pins and fences
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $::env(RING_STOP_LEF)
+source [file join [file dirname [info script]] kit.tcl]
+read_verilog $::env(RING_NETLIST)
+link_design hwq_ring
+foreach sdc $::env(RING_SDC) {
+  read_sdc $sdc
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stop_master [[ord::get_db] findMaster hwq_stop]
+set stop_width [expr {[$stop_master getWidth] / double($dbu)}]
+set stop_height [expr {[$stop_master getHeight] / double($dbu)}]
+
+# Die size
+# One row of eight stops with channels of about 4 um, a west column of about 10 um where the return path turns
+# north into stop 0's ring_in_flit, a south strip of about 15 um under every stop for the return and broadcast
+# stages, the clock trunk and the scan wires, and an east block of 50 um for the gateway, the MBIST controller,
+# the register bridge and the top's own pins. For 123 x 82 um stops this is
+# 10 + 8 x 123 + 7 x 4 + 50 = 1,072 um by 15 + 82 = 97 um.
+# Stop origins sit on a 0.432 um grid in x (M5 tracks and sites) and 2.16 um in y (M4 tracks and rows), so the
+# stops' pins land on the top's tracks. That moves the channel and the strips by a fraction of a micron.
+set channel 4.0
+set west_column [expr {0.432 * round(10.0 / 0.432)}]
+set south_strip [expr {2.16 * round(15.0 / 2.16)}]
+set east_block 50.0
+set stop_pitch [expr {0.432 * round(($stop_width + $channel) / 0.432)}]
+set die_width [expr {0.054 * ceil(($west_column + 7 * $stop_pitch + $stop_width + $east_block) / 0.054)}]
+set die_height [expr {$south_strip + $stop_height}]
+puts [format "ring: stop %.3f x %.3f um, channel %.3f um, west column %.3f um, south strip %.3f um" \
+  $stop_width $stop_height [expr {$stop_pitch - $stop_width}] $west_column $south_strip]
+puts [format "ring: die %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+
+# Rows
+# The core reaches the north edge, so the stops lie inside it. Elsewhere it keeps two rows clear of the die
+# edges, and the rows that would touch the north edge are taken out, so no rail lies on an edge.
+set core_margin 0.54
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] $die_height]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > round(($die_height - $core_margin) * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+source $platform/openRoad/make_tracks.tcl
+
+# Stops
+# West to east in ring order, north edges on the die's north edge. All are R0, because ring_in_flit on the
+# west edge and ring_out_flit on the east edge sit at the same heights, so each hop runs straight across a channel.
+set stop_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hwq_stop"} {
+    incr stop_count
+  }
+}
+if {$stop_count != 8} {
+  error "ring: expected 8 hwq_stop instances, found $stop_count"
+}
+for {set stop 0} {$stop < 8} {incr stop} {
+  set inst [$block findInst u_stop$stop]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "hwq_stop"} {
+    error "ring: u_stop$stop is not an instance of hwq_stop"
+  }
+  $inst setOrient R0
+  $inst setLocation [expr {round(($west_column + $stop * $stop_pitch) * $dbu)}] [expr {round($south_strip * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# Taps
+# A 2 um halo round each stop removes the rows from the channels, which carry only the ring wires
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2 \
+  -halo_width_y 2
+
+# Client pins
+# Each client port lies on the die's north edge exactly over the stop pin that its net reaches, on the same layer
+# and with the same shape, so the cluster above meets the stop directly
+set client_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match client_* $name]} {
+    continue
+  }
+  set stop_pin ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "hwq_stop"} {
+      set stop_pin $iterm
+    }
+  }
+  if {$stop_pin eq ""} {
+    error "ring: $name reaches no stop pin"
+  }
+  set shape [lindex [[lindex [[$stop_pin getMTerm] getMPins] 0] getGeometry] 0]
+  set layer [[$shape getTechLayer] getName]
+  set pin_box [$stop_pin getBBox]
+  set width [expr {([$pin_box xMax] - [$pin_box xMin]) / double($dbu)}]
+  set height [expr {([$pin_box yMax] - [$pin_box yMin]) / double($dbu)}]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  place_pin -pin_name $name -layer $layer -pin_size [list $width $height] \
+    -location [list $x [expr {$die_height - $height / 2}]]
+  incr client_count
+}
+puts "ring: $client_count client pins placed over their stop pins"
+
+# South pins
+# Every other port leaves the south edge of the east block on M5, every second track. From west to east: the
+# stops' scan and test pins, whose wires run west along the south strip, then the clock and reset, the NoC
+# gateway and the register port.
+set south_order {
+  scan_in scan_out scan_en scan_mode bist_mode rst_n clk
+  noc_out_ready noc_out_valid noc_out_queue noc_out_data
+  noc_in_valid noc_in_ready noc_in_queue noc_in_data
+  reg_req reg_ack reg_write reg_addr reg_wdata reg_rdata ctl_rst_n ctl_clk
+}
+set south_pins {}
+foreach base $south_order {
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name eq $base} {
+      lappend bits [list 0 $name]
+    } elseif {[regexp "^$base\\\[(\\d+)\\\]\$" $name -> index]} {
+      lappend bits [list $index $name]
+    }
+  }
+  foreach bit [lsort -integer -index 0 $bits] {
+    lappend south_pins [lindex $bit 1]
+  }
+}
+set pin_count [expr {$client_count + [llength $south_pins]}]
+if {$pin_count != [llength [$block getBTerms]]} {
+  error "ring: [expr {[llength [$block getBTerms]] - $pin_count}] ports have no place in the pin plan"
+}
+set pin_step 0.096
+set first_track [expr {round(($die_width - 1.0 - ([llength $south_pins] - 1) * $pin_step - 0.012) / 0.048)}]
+set x [expr {0.012 + 0.048 * $first_track}]
+if {$x < $die_width - $east_block} {
+  error "ring: [llength $south_pins] south pins do not fit under the east block"
+}
+foreach name $south_pins {
+  place_pin -pin_name $name -layer M5 -pin_size {0.024 0.2} -location [list $x 0.1]
+  set x [expr {$x + $pin_step}]
+}
+puts [format "ring: %d south pins from x = %.3f to %.3f um" [llength $south_pins] \
+  [expr {$x - [llength $south_pins] * $pin_step}] [expr {$x - $pin_step}]]
+
+# Fences
+# The return path runs from the gateway in the east block along the south strip to stop 0's ring_in_flit. The
+# stop takes that input 250 ps after the clock edge, as from a neighbour across a channel, so the last return
+# stage stands in the west column beside those pins, and the other two cut the strip into three equal legs.
+# With 129 um stops the gateway sits near x = 1,099 um, the legs are about 365 um and the two stages stand near
+# x = 734 and 369 um. The MBIST command register, which every stop's MBIST port takes in the next cycle, sits
+# midway along the stops. The configuration bus stays with the gateway and the control registers, which answer
+# it in the cycle of the request. Repair buffers join no group, so they stay free along the strip.
+set ring_low 1e9
+set ring_high 0
+foreach mterm [$stop_master getMTerms] {
+  if {[string match ring_in_flit* [$mterm getName]]} {
+    set ring_low [expr {min($ring_low, [[$mterm getBBox] yMin] / double($dbu))}]
+    set ring_high [expr {max($ring_high, [[$mterm getBBox] yMax] / double($dbu))}]
+  }
+}
+set strip_top [expr {$south_strip - 2.0}]
+set gateway_x [expr {$die_width - $east_block / 2}]
+set leg [expr {($gateway_x - $west_column) / 3}]
+set broadcast_x [expr {$west_column + (7 * $stop_pitch + $stop_width) / 2}]
+set fences [list \
+  return0 [expr {$gateway_x - $leg - 6}] $core_margin [expr {$gateway_x - $leg + 6}] $strip_top {u_return0.*} \
+  return1 [expr {$gateway_x - 2 * $leg - 6}] $core_margin [expr {$gateway_x - 2 * $leg + 6}] $strip_top {u_return1.*} \
+  return2 $core_margin [expr {$south_strip + $ring_low}] [expr {$west_column - 2.0}] [expr {$south_strip + $ring_high}] \
+    {u_return2.*} \
+  broadcast [expr {$broadcast_x - 3}] $core_margin [expr {$broadcast_x + 3}] $strip_top {u_mbist.bist_cmd_*}]
+puts [format "ring: return legs of %.0f um" $leg]
+
+foreach {name x_low y_low x_high y_high patterns} $fences {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "ring: fence $name matches no instance"
+  }
+  puts [format "ring: fence %s from (%.0f, %.0f) to (%.0f, %.0f) um holds %d instances" \
+    $name $x_low $y_low $x_high $y_high $members]
+}
+
+write_db $::env(RING_OUT)

@@ -1,0 +1,116 @@
+# Ring top power grid: rails and M5 for the top's own cells, M8 over the stops' M6 straps, M9 to the bumps
+
+read_db $::env(RING_IN)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Stop supply straps
+# Read the horizontal M6 straps of the stop's VDD and VSS pins, in die coordinates. All stops share one height
+# and R0, so the first one stands for all.
+set stop [$block findInst u_stop0]
+set stop_y [lindex [$stop getLocation] 1]
+foreach net {VDD VSS} {
+  set mterm [[$stop getMaster] findMTerm $net]
+  if {$mterm eq "NULL"} {
+    error "ring: hwq_stop has no $net pin"
+  }
+  set straps($net) {}
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] eq "M6" && [$shape getDX] > [$shape getDY]} {
+        lappend straps($net) [list [expr {$stop_y + [$shape yMin]}] [$shape getDY]]
+      }
+    }
+  }
+  set straps($net) [lsort -integer -index 0 -unique $straps($net)]
+  if {[llength $straps($net)] < 2} {
+    error "ring: hwq_stop has fewer than two M6 straps on $net"
+  }
+}
+
+# The lower strap of each pair sets the offset, the other one the spacing
+if {[lindex $straps(VDD) 0 0] < [lindex $straps(VSS) 0 0]} {
+  lassign {VDD VSS POWER} first second starts_with
+} else {
+  lassign {VSS VDD GROUND} first second starts_with
+}
+lassign [lindex $straps($first) 0] first_low strap_width
+set second_low [lindex $straps($second) 0 0]
+set strap_pitch [expr {[lindex $straps($first) 1 0] - $first_low}]
+
+# pdngen counts offsets from the core's edge to a strap's centre line
+set core_low [[$block getCoreArea] yMin]
+set strap_offset [expr {(($first_low + $strap_width / 2 - $core_low) % $strap_pitch) / double($dbu)}]
+set strap_spacing [expr {($second_low - $first_low - $strap_width) / double($dbu)}]
+set strap_pitch [expr {$strap_pitch / double($dbu)}]
+set strap_width [expr {$strap_width / double($dbu)}]
+puts [format "ring: stop M6 straps %.3f um wide, pitch %.3f, %s at %.3f + n x pitch, %s %.3f above" \
+  $strap_width $strap_pitch $first [expr {$first_low / double($dbu)}] $second [expr {$strap_width + $strap_spacing}]]
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top grid
+# The top's own cells get M1 and M2 rails and M5 straps like the stop's. M8 runs exactly over every M6 strap of
+# the stops, at their pitch and offset across the whole die, and joins them by via stacks through M7. The top
+# has no M6 straps of its own: laid in line with the stops' M6 pins, they were cut back from the channels and the
+# east block and pdngen could not repair them (PDN-0179), so M5 meets M8 through a stack instead.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset \
+  -starts_with $starts_with
+
+# M9 and bumps
+# Bumps stand in two rows, at y = 24.3 and 72.9 um, 27 um apart along the strip and alternating between the
+# nets: VDD at x = 27 + 54 n um and VSS at x = 54 + 54 n um. Each bump column has a 4 um M9 strap over the full
+# height of the die, and M8 carries the current between the columns.
+set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+add_pdn_stripe -grid top -layer M9 -width 4 -spacing 23 -pitch 54 -offset [expr {27 - $core_west}] \
+  -starts_with POWER
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Stop grid
+define_pdn_grid -macro -name stop -cells hwq_stop -voltage_domains CORE -halo {2 2 2 2}
+# V6 cuts at the default pitch stand 34 nm apart, the deck wants 45
+add_pdn_connect -grid stop -layers {M6 M8} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# Supply pins
+# One 4 x 4 um M9 pin under each bump, on its net's strap
+set m9 [[ord::get_db] getTech]
+set m9 [$m9 findLayer M9]
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+foreach {net first_x use} {VDD 27 POWER VSS 54 GROUND} {
+  set supply [$block findNet $net]
+  $supply setSpecial
+  set bterm [odb::dbBTerm_create $supply $net]
+  $bterm setIoType INOUT
+  $bterm setSigType $use
+  set bumps 0
+  for {set x $first_x} {$x + 2 < $die_width} {set x [expr {$x + 54}]} {
+    foreach y {24.3 72.9} {
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $m9 [expr {round(($x - 2) * $dbu)}] [expr {round(($y - 2) * $dbu)}] \
+        [expr {round(($x + 2) * $dbu)}] [expr {round(($y + 2) * $dbu)}]
+      $bpin setPlacementStatus FIRM
+      incr bumps
+    }
+  }
+  puts "ring: $bumps bumps on $net"
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(RING_OUT)

@@ -1,0 +1,104 @@
+# Ring top placement: scan, global placement, repair and detailed placement of the top's own cells
+
+set platform $::env(PLATFORM_DIR)
+set reports $::env(RING_REPORTS)
+file mkdir $reports
+read_db $::env(RING_IN)
+source [file join [file dirname [info script]] kit.tcl]
+source flow/common/constraints.tcl
+read_sdc_strict $::env(RING_SDC)
+source $platform/setRC.tcl
+source flow/common/ring_scan.tcl
+source [file join [file dirname [info script]] fanout.tcl]
+
+# Same cells as synthesis, scan flops and clock gates aside
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+set stage_start [clock seconds]
+proc stage_done {name} {
+  global stage_start
+  puts "ring: $name took [expr {[clock seconds] - $stage_start}] s"
+  set stage_start [clock seconds]
+}
+
+# Scan flops
+ring_scan_swap scan_en
+stage_done "scan swap"
+
+# Global placement
+# The fences hold the return and broadcast stages. Timing-driven placement pulls the gateway's cells towards
+# the east block, where its pins are. Its trial buffers are dropped, because they string scan_en into a chain
+# before it gets its tree.
+global_placement -density 0.6 -pad_left 1 -pad_right 1 -timing_driven -keep_resize_below_overflow 0
+stage_done "global placement"
+
+# Scan chains
+# Four chains on scan_in[64] to scan_in[67], stitched by location now that the flops have one
+ring_scan_stitch 64 4 700 scan_in scan_out ctl_clk
+stage_done "scan stitching"
+write_db $::env(RING_GLOBAL)
+
+# Repair
+# Case analysis holds bist_mode and scan_mode, and every net that they decide, constant in this mode, and the
+# resizer leaves such nets alone. They switch in the other modes, so the case is lifted for repair_design and
+# the SDC is read again after it.
+unset_case_analysis [get_ports {bist_mode scan_mode}]
+
+# The test inputs reach every flop or clock gate of the top and the eight stops from the east end
+ring_buffer_tree scan_en {8 32 128} BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+ring_buffer_tree scan_mode {32 128} BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+ring_buffer_tree bist_mode {128} BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# Every port but the client ports gets a buffer beside its pin. A client port lies on the stop pin that it
+# serves, and the stop buffers it inside. buffer_ports leaves out the inputs that reach only the stops.
+set client_nets [get_nets client_*]
+set_dont_touch $client_nets
+buffer_ports -inputs -outputs
+unset_dont_touch $client_nets
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [string match client_* $name] || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set stop_only 1
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "hwq_stop"} {
+      set stop_only 0
+    }
+  }
+  if {$stop_only} {
+    buffer_input $name BUFx2_ASAP7_75t_L
+  }
+}
+
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+read_sdc_strict $::env(RING_SDC)
+detailed_placement
+stage_done "design repair"
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+# Timing repair can leave a slew behind it
+repair_design
+detailed_placement
+check_placement -verbose
+stage_done "timing repair"
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.rpt
+check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock \
+  -multiple_clock -loops -generated_clocks > $reports/place_check_setup.rpt
+report_design_area
+report_cell_usage -file $reports/place_cells.rpt
+puts "ring: setup wns [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps"
+puts "ring: hold wns [format %.1f [sta::worst_slack -min]] ps (ideal clocks)"
+
+write_db $::env(RING_OUT)
