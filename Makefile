@@ -4,17 +4,30 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all test ci bench mutants early model xcheck signoff clean
+.PHONY: all test ci bench bench-stop bench-ring early model xcheck
 
 all: test
 
-# Checks run on every landing
-test: ci
+# Checks run on every landing, each counted in the closing line
+CI_STEPS := bench-stop bench-ring stop-ci early xcheck
 
-ci: bench stop-ci early xcheck
+test:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
-bench:
+ci: test
+
+bench: bench-stop bench-ring
+
+bench-stop:
 	$(SIGNOFF) run signoff/hwq_stop.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci_stop_function
+
+bench-ring:
 	$(SIGNOFF) run signoff/hwq_ring.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci_ring_function
 
 early: stop-global ring-synth
