@@ -113,8 +113,8 @@ foreach bterm [$block getBTerms] {
 puts "ring: $client_count client pins placed over their stop pins"
 
 # South pins
-# Every other port leaves the south edge of the east block on M5, every second track. From west to east: the
-# stops' scan and test pins, whose wires run west along the south strip, then the clock and reset, the NoC
+# All remaining ports leave the south edge of the east block on M5, on every second track. From west to east:
+# the stops' scan and test pins, whose wires run west along the south strip, then the clock and reset, the NoC
 # gateway and the register port.
 set south_order {
   scan_in scan_out scan_en scan_mode bist_mode rst_n clk

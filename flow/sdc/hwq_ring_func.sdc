@@ -30,6 +30,7 @@ set_case_analysis 0 [get_ports bist_mode]
 set_case_analysis 0 [get_ports scan_mode]
 
 # Scan ports
-# The tester drives the chains only in shift, but scan_en also has to settle before an at-speed capture. A tester
-# pin at the boundary takes a tenth of the period.
+# The design has no at-speed capture mode, so scan_en is held low here and the tester drives the chains only in
+# shift. A tester pin at the boundary takes a tenth of the period.
+set_case_analysis 0 [get_ports scan_en]
 set scan_port_delay 100
