@@ -25,10 +25,10 @@ ci: test
 bench: bench-stop bench-ring
 
 bench-stop:
-	$(SIGNOFF) run signoff/hwq_stop.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci_stop_function
+	$(SIGNOFF) run signoff/hwq_stop.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci_stop_function
 
 bench-ring:
-	$(SIGNOFF) run signoff/hwq_ring.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci_ring_function
+	$(SIGNOFF) run signoff/hwq_ring.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci_ring_function
 
 early: stop-global ring-synth
 	$(SIGNOFF) run signoff/hwq_stop.toml --early $(STOP_GLOBAL_ODB) --out build/signoff/ci_stop_early
