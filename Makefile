@@ -2,7 +2,7 @@
 
 export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
-JOBS ?= 8
+JOBS ?= 14
 
 .PHONY: all test ci bench bench-stop bench-ring early model xcheck
 

@@ -13,6 +13,12 @@ module hwq_tb;
   localparam int MBIST_CYCLE_LIMIT = 4000;
   localparam int RESPONSE_BUFFER = 6;
   localparam int REG_TIMEOUT = 400;
+  localparam int SETTLE_CYCLES = 15;
+
+  // An acknowledge raised on clk before rst_n acts can still reach reg_ack
+  // two ctl_clk periods after rst_n falls, plus up to one more period before
+  // the acknowledge synchronizer first samples it.
+  localparam real ACK_CROSSING_NS = 3.0 * CTL_PERIOD_NS;
 
   // Clocks and resets
   real period_ns = 1.0;
@@ -204,22 +210,29 @@ module hwq_tb;
   logic ctl_sync2 = 1'b0;
   logic ctl_stage = 1'b0;
   bit core_in_reset = 1'b1;
-  real core_reset_start = 0.0;
-  real core_reset_end = 0.0;
 
   always @(posedge clk) begin
-    if (!core_stage && !core_in_reset) begin
-      core_in_reset = 1'b1;
-      core_reset_start = $realtime;
-    end
-    if (core_stage && core_in_reset) begin
-      core_in_reset = 1'b0;
-      core_reset_end = $realtime;
-    end
+    core_in_reset = !core_stage;
     core_sync1 <= rst_n;
     core_sync2 <= core_sync1;
     core_stage <= core_sync2;
   end
+
+  // rst_n edges as seen at the pin
+  real rst_n_fall = -1.0e6;
+  real rst_n_rise = -1.0e6;
+
+  always @(negedge rst_n) begin
+    rst_n_fall = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    rst_n_rise = $realtime;
+  end
+
+  function automatic bit in_ack_crossing(real at);
+    return at >= rst_n_fall && at <= rst_n_fall + ACK_CROSSING_NS;
+  endfunction
 
   always @(posedge ctl_clk) begin
     ctl_sync1 <= ctl_rst_n;
@@ -625,7 +638,8 @@ module hwq_tb;
   end
 
   // Register port checks on ctl_clk: reg_ack stays low while the ctl_clk
-  // domain is in reset and never rises while the clk domain is
+  // domain is in reset, and rises while the clk domain is in reset only for
+  // an acknowledge that was already crossing when rst_n fell
   bit ctl_open_before = 1'b0;
   bit reg_ack_before = 1'b0;
   bit clk_reset_at_ctl_edge = 1'b0;
@@ -641,8 +655,9 @@ module hwq_tb;
         fail("reg_ack high while the ctl_clk domain is in reset");
         ack_reported = 1'b1;
       end
-      if (reg_ack && !reg_ack_before && clk_reset_at_ctl_edge) begin
-        fail("reg_ack rose while the clk domain was in reset");
+      if (reg_ack && !reg_ack_before && clk_reset_at_ctl_edge && !in_ack_crossing($realtime - CTL_PERIOD_NS / 2.0)) begin
+        fail($sformatf("reg_ack rose at %0.2f ns while the clk domain was in reset, rst_n fell at %0.2f ns",
+                       $realtime - CTL_PERIOD_NS / 2.0, rst_n_fall));
       end
     end
     if (ctl_open_before) begin
@@ -1349,6 +1364,7 @@ module hwq_tb;
     longint start_cycle;
     real egress_rate;
     real ingress_rate;
+    int waited;
 
     model.landing_limit = WRITE_LATENCY_LIMIT + 16 + 24;
     for (int g = 0; g < STOPS; g++) begin
@@ -1409,6 +1425,29 @@ module hwq_tb;
     drain(600, "gateway both ways");
     check_counters("after gateway traffic");
     check_pointers(GATEWAY, 3, "gateway queue 3");
+
+    // An egress queue larger than T returns an update every T entries
+    set_control(TARGET_GATEWAY, 2, model.mark_wait[GATEWAY]);
+    for (int g = 0; g < STOPS; g++) begin
+      write_mode[g] = WRITE_IDLE;
+      disable_queue(GATEWAY, g);
+    end
+    disable_handle(3, 3);
+    connect(3, 3, GATEWAY, 3, 0, 3);
+    noc_out_mode = READY_RANDOM;
+    noc_out_percent = 50;
+    for (int i = 0; i < 40; i++) begin
+      write_list[3].push_back(3);
+    end
+    write_mode[3] = WRITE_LIST;
+    waited = 0;
+    while ((write_list[3].size() != 0 || write_active[3]) && waited < 600) begin
+      @(posedge clk);
+      waited++;
+    end
+    drain(600, "egress queue of eight entries with T = 2");
+    $display("egress queue of eight entries with T = 2: %0d entries reached the NoC", model.reads[GATEWAY][3]);
+    check_pointers(GATEWAY, 3, "egress queue of eight entries with T = 2");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1417,7 +1456,7 @@ module hwq_tb;
     logic [31:0] mask;
     logic [31:0] expected;
     int entries [$];
-    entries = (target == TARGET_GATEWAY) ? '{0, 1, 2, 4, 7} : (every_bit ? '{0, 1, 2, 4, 8, 16, 31} : '{31});
+    entries = (target == TARGET_GATEWAY) ? '{0, 1, 2, 4, 7} : (every_bit ? '{0, 1, 2, 4, 8, 16, QUEUES - 1, 31} : '{QUEUES - 1});
     foreach (entries[i]) begin
       int q;
       q = entries[i];
@@ -1463,7 +1502,7 @@ module hwq_tb;
     // Read/write fields. Bases are aligned to their sizes, and the first
     // pattern also sets every unused bit.
     for (int t = 0; t < STOPS; t += 5) begin
-      probes = (t == 0) ? '{0, 13, 31} : '{31};
+      probes = (t == 0) ? '{0, 13, QUEUES - 1, 31} : '{QUEUES - 1};
       foreach (probes[i]) begin
         expect_fields(t, 4 * probes[i], 32'hffc0_01ff | queue_config_word(1'b1, 9'h1ff, 0, 15, 31), $sformatf("QUEUE_CONFIG %0d of stop %0d", probes[i], t));
         expect_fields(t, 4 * probes[i], queue_config_word(1'b0, 0, 9, 0, 0), $sformatf("QUEUE_CONFIG %0d of stop %0d", probes[i], t));
@@ -1504,7 +1543,24 @@ module hwq_tb;
     reg_expect(2, REG_ERRORS, 32'd12, '1, "ERRORS after twelve rejected writes");
     reg_write_word(2, 4 * 7, '0);
 
-    // Read-only registers ignore writes
+    // One rejected write of each kind in every other stop
+    for (int t = 0; t < STOPS; t++) begin
+      if (t != 2) begin
+        reg_write_word(t, 4 * (t + 3), queue_config_word(1'b1, 0, 12, 1, 1));
+        reg_write_word(t, REG_HANDLES + 4 * (t + 3), handle_config_word(1'b1, 1, 1, 15));
+      end
+    end
+
+    // Read-only registers ignore writes. In every stop but stop 4 only the
+    // counters show it, because a write that reached a configuration word
+    // would carry size code 15 and be rejected.
+    for (int t = 0; t < STOPS; t++) begin
+      if (t != 4) begin
+        reg_write_word(t, 4 * t + 1, '1);
+        reg_write_word(t, 4 * t + 2, '1);
+        reg_write_word(t, REG_HANDLES + 4 * t + 1, '1);
+      end
+    end
     reg_write_word(4, 4 * 3 + 1, '1);
     reg_write_word(4, 4 * 3 + 2, '1);
     reg_write_word(4, REG_HANDLES + 4 * 3 + 1, '1);
@@ -1528,7 +1584,7 @@ module hwq_tb;
     reg_expect(TARGET_CONTROL, REG_MBIST_CONTROL, '0, '1, "MBIST_CONTROL after a start without bist_mode");
 
     // Unlisted addresses read zero and ignore writes
-    unlisted = '{'h07f, 'h103, 'h180, 'h206, 'h300, 'hfff};
+    unlisted = '{4 * (QUEUES - 1) + 3, 'h07f, 'h103, 'h180, 'h206, 'h300, 'hfff};
     foreach (unlisted[i]) begin
       reg_write_word(6, unlisted[i], '1);
       reg_expect(6, unlisted[i], '0, '1, $sformatf("unlisted offset %h of stop 6", unlisted[i]));
@@ -1864,6 +1920,8 @@ module hwq_tb;
     int phase;
     string what;
     bit ok;
+    int outcomes [3];
+    real latest_crossing;
 
     // Length of an undisturbed access, in clk cycles
     start = cycle;
@@ -1872,6 +1930,8 @@ module hwq_tb;
     $display("register write takes %0d clk cycles from request to acknowledge low", span);
 
     old_value = control_word(3, 40);
+    outcomes = '{0, 0, 0};
+    latest_crossing = 0.0;
     for (int kind = 0; kind < 3; kind++) begin
       for (int offset = 0; offset <= span; offset++) begin
         new_value = control_word(1 + (offset + 7 * kind) % 31, 64 + offset + 48 * kind);
@@ -1888,24 +1948,38 @@ module hwq_tb;
 
         case (kind)
           0: begin
-            // A write acknowledged before the clk side entered reset was
-            // lost with it. Any other is made once the reset has ended.
+            // A write acknowledged by the end of the crossing window was made
+            // before the reset, which cleared it. Any later acknowledge is for
+            // the write made again after the wait that follows the reset.
+            ok = 1'b1;
             if (!acked) begin
               fail($sformatf("%s: write never acknowledged", what));
-            end else if (ack_time < core_reset_start) begin
+            end else if (ack_time < rst_n_fall) begin
               ok = value == CONTROL_RESET;
+              outcomes[0]++;
+            end else if (ack_time <= rst_n_fall + ACK_CROSSING_NS) begin
+              ok = value == CONTROL_RESET;
+              outcomes[1]++;
+              if (ack_time - rst_n_fall > latest_crossing) begin
+                latest_crossing = ack_time - rst_n_fall;
+              end
             end else begin
               ok = value == new_value;
+              outcomes[2]++;
+              if (ack_time < rst_n_rise + SETTLE_CYCLES * period_ns) begin
+                fail($sformatf("%s: acknowledged at %0.2f ns, less than %0d clk cycles after rst_n rose at %0.2f ns",
+                               what, ack_time, SETTLE_CYCLES, rst_n_rise));
+              end
             end
           end
           1: begin
             ok = (value == new_value) || (!acked && value == old_value);
           end
           default: begin
-            // Only a write acknowledged before the clk side entered reset
-            // is sure to be lost. A request still held when the clk side
-            // leaves reset may be made before ctl_rst_n clears it.
-            if (acked && ack_time < core_reset_start) begin
+            // Only an acknowledged write is sure to be lost. A request still
+            // held when the clk side leaves reset may be made before
+            // ctl_rst_n clears it.
+            if (acked && ack_time <= rst_n_fall + ACK_CROSSING_NS) begin
               ok = value == CONTROL_RESET;
             end else begin
               ok = (value == CONTROL_RESET) || (value == new_value);
@@ -1914,11 +1988,15 @@ module hwq_tb;
         endcase
         if (!ok) begin
           fail($sformatf("%s: CONTROL reads %h (old %h, written %h, %s)", what, value, old_value, new_value,
-                         acked ? $sformatf("acknowledged at %0.2f ns, clk reset from %0.2f to %0.2f ns", ack_time, core_reset_start, core_reset_end)
+                         acked ? $sformatf("acknowledged at %0.2f ns, rst_n low from %0.2f to %0.2f ns", ack_time, rst_n_fall, rst_n_rise)
                                : "not acknowledged"));
         end
         model.register_write(5, REG_CONTROL, value, cycle);
         old_value = value;
+      end
+      if (kind == 0) begin
+        $display("rst_n sweep: %0d writes acknowledged before rst_n fell, %0d up to %0.2f ns after it, %0d made again after the reset",
+                 outcomes[0], outcomes[1], latest_crossing, outcomes[2]);
       end
     end
 
@@ -1932,6 +2010,258 @@ module hwq_tb;
     wait_cycles(60);
     drain(200, "after the reset sweep");
     check_counters("after the reset sweep");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Every queue and handle index of every stop carries a full queue, one
+  // write that must wait for credit and 16 more. For index i, stop p feeds
+  // queue i of stop p + 1 through its handle i with size code (i + p) mod 7,
+  // so each index is seen at every size from 1 to 64 entries. The NoC takes
+  // the place of stop i mod 8, through ingress handle i mod 8.
+  localparam int SWEEP_EXTRA = 17;
+
+  bit sweep_programmed = 1'b0;
+
+  function automatic int sweep_agent(int p, int index);
+    return (p == index % STOPS) ? NOC : p;
+  endfunction
+
+  function automatic int sweep_handle(int p, int index);
+    return (p == index % STOPS) ? index % GATEWAY_QUEUES : index;
+  endfunction
+
+  function automatic int sweep_size(int p, int index);
+    return 1 << ((index + p) % 7);
+  endfunction
+
+  task automatic sweep_program(int index);
+    int agent;
+    int h;
+    int consumer;
+    for (int p = 0; p < STOPS; p++) begin
+      agent = sweep_agent(p, index);
+      h = sweep_handle(p, index);
+      consumer = (p + 1) % STOPS;
+      // A queue's reset value shows nowhere but in this read
+      reg_expect_model(consumer, 4 * index, $sformatf("table sweep: QUEUE_CONFIG %0d of stop %0d before programming", index, consumer));
+      if (model.queue_enable[consumer][index]) begin
+        disable_queue(consumer, index);
+      end
+      if (model.handle_enable[agent][h]) begin
+        disable_handle(agent, h);
+      end
+      connect(agent, h, consumer, index, (64 * index) % 512, (index + p) % 7);
+    end
+    sweep_programmed = 1'b1;
+  endtask
+
+  function automatic bit sweep_busy(int index);
+    for (int a = 0; a < AGENTS; a++) begin
+      if (write_list[a].size() != 0 || write_active[a] || model.waiting[a].size() != 0) begin
+        return 1'b1;
+      end
+    end
+    for (int s = 0; s < STOPS; s++) begin
+      if (model.held(s, index) != 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic sweep_tables();
+    int agent;
+    int waited;
+    bit filled;
+    longint accepted [AGENTS];
+    longint reads_before;
+    logic [31:0] sent;
+    int step;
+
+    reads_before = data_reads.sum();
+
+    // A write to each handle that is disabled or missing is dropped
+    for (int a = 0; a < AGENTS; a++) begin
+      for (int h = 0; h < ((a == NOC) ? GATEWAY_QUEUES : 32); h++) begin
+        if (h >= QUEUES || !model.handle_enable[a][h]) begin
+          write_list[a].push_back(h);
+        end
+      end
+      write_mode[a] = WRITE_LIST;
+    end
+    while (sweep_busy(0)) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+
+    // A threshold of 31 leaves counts of 16 and more in the large queues
+    for (int s = 0; s < STOPS; s++) begin
+      set_control(s, 31, model.mark_wait[s]);
+    end
+
+    sweep_program(0);
+    for (int i = 0; i < QUEUES; i++) begin
+      // Fill every queue, then the writes beyond its size wait for credit
+      for (int p = 0; p < STOPS; p++) begin
+        agent = sweep_agent(p, i);
+        accepted[agent] = write_count[agent];
+        for (int n = 0; n < sweep_size(p, i) + SWEEP_EXTRA; n++) begin
+          write_list[agent].push_back(sweep_handle(p, i));
+        end
+      end
+
+      // The next index is programmed while this one runs
+      sweep_programmed = 1'b0;
+      if (i + 1 < QUEUES) begin
+        fork
+          sweep_program(i + 1);
+        join_none
+      end else begin
+        sweep_programmed = 1'b1;
+      end
+
+      // No reads until every producer holds a write beyond the queue size,
+      // so a queue that takes too many is overwritten before it is read
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        filled = 1'b1;
+        for (int p = 0; p < STOPS; p++) begin
+          agent = sweep_agent(p, i);
+          filled &= write_count[agent] - accepted[agent] > sweep_size(p, i);
+        end
+      end while (!filled && waited < 300);
+      wait_cycles(20);
+
+      // Reads come in random gaps, so a count of reads that is lost while
+      // the queue is not looked up shows as a missing update
+      for (int s = 0; s < STOPS; s++) begin
+        read_mode[s] = READ_RANDOM;
+        read_percent[s] = 60;
+        read_queues[s] = '{i};
+      end
+      waited = 0;
+      while (sweep_busy(i) && waited < 1500) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 1500) begin
+        fail($sformatf("table sweep: index %0d did not finish", i));
+      end
+      stop_readers();
+      wait_cycles(8);
+      while (!sweep_programmed) begin
+        @(posedge clk);
+      end
+    end
+    $display("table sweep: %0d indices on eight stops and the NoC, %0d entries read", QUEUES, data_reads.sum() - reads_before);
+
+    // Every queue of every stop now answers empty
+    for (int s = 0; s < STOPS; s++) begin
+      read_queues[s].delete();
+      for (int q = 0; q < QUEUES; q++) begin
+        read_queues[s].push_back(q);
+      end
+      read_next[s] = 0;
+      read_mode[s] = READ_POLL;
+    end
+    wait_cycles(QUEUES + 2);
+    stop_readers();
+    wait_cycles(8);
+
+    // Read-back of every entry of the stop 0 to stop 1 pair
+    for (int i = 0; i < QUEUES; i++) begin
+      reg_expect_model(1, 4 * i, $sformatf("table sweep: QUEUE_CONFIG %0d of stop 1", i));
+      reg_expect_model(0, REG_HANDLES + 4 * i, $sformatf("table sweep: HANDLE_CONFIG %0d of stop 0", i));
+      reg_read_word(1, 4 * i + 2, sent);
+      step = model.update_step(1, i);
+      if (sent[16] || 10'(model.reads[1][i] - int'(sent[9:0])) >= step) begin
+        fail($sformatf("table sweep: stop 1 QUEUE_SENT %0d reads %h after %0d reads with step %0d",
+                       i, sent, model.reads[1][i], step));
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Counterexamples of the protocol models, kept as directed cases
+  task automatic single_read(int s, int q);
+    read_queues[s] = '{q};
+    read_mode[s] = READ_POLL;
+    wait_cycles(1);
+    read_mode[s] = READ_IDLE;
+  endtask
+
+  task automatic test_model_cases();
+    int waited;
+
+    // Handle re-pointed while two writes wait on it without credit. They
+    // are dropped, and the next write goes to the new queue.
+    program_queue(2, 0, 0, 1, 0, 0);
+    program_queue(2, 1, 2, 0, 0, 0);
+    program_handle(0, 0, 2, 0, 1);
+    write_list[0] = '{0, 0};
+    write_mode[0] = WRITE_LIST;
+    wait_cycles(30);
+    write_list[0] = '{0, 0};
+    wait_cycles(10);
+    reg_write_word(0, REG_HANDLES, handle_config_word(1'b0, 2, 1, 0));
+    reg_write_word(0, REG_HANDLES, handle_config_word(1'b1, 2, 1, 0));
+    write_list[0] = '{0};
+    wait_cycles(30);
+    read_mode[2] = READ_POLL;
+    read_queues[2] = '{0, 1};
+    waited = 0;
+    while ((model.held(2, 0) != 0 || model.held(2, 1) != 0) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(40);
+    read_mode[2] = READ_IDLE;
+    if (model.reads[2][0] != 2 || model.reads[2][1] != 1) begin
+      fail($sformatf("re-pointed handle: queues 0 and 1 of stop 2 returned %0d and %0d entries, expected 2 and 1",
+                     model.reads[2][0], model.reads[2][1]));
+    end
+    // The update that queue 0 sends after its two reads no longer matches
+    model.update_drops[0]++;
+    reg_expect_model(0, REG_WRITE_DROPS, "re-pointed handle: WRITE_DROPS of stop 0");
+    reg_expect_model(0, REG_FLIT_DROPS, "re-pointed handle: FLIT_DROPS of stop 0");
+    reg_expect(0, REG_HANDLES + 1, 32'h0001_0001, '1, "re-pointed handle: HANDLE_POINTS 0 of stop 0");
+
+    // With T = 1, a second read 1, 2 or 3 cycles after the first meets the
+    // injection of the first update, and must still be counted
+    for (int gap = 1; gap <= 3; gap++) begin
+      if (model.queue_enable[7][1]) begin
+        disable_queue(7, 1);
+        disable_handle(6, 1);
+      end
+      set_control(7, 1, model.mark_wait[7]);
+      connect(6, 1, 7, 1, 0, 1);
+      write_list[6] = '{1, 1};
+      write_mode[6] = WRITE_LIST;
+      wait_cycles(30);
+      single_read(7, 1);
+      wait_cycles(gap - 1);
+      single_read(7, 1);
+      wait_cycles(40);
+      reg_expect(7, 4 * 1 + 2, 32'h0000_0002, '1, $sformatf("read meeting an update, gap %0d: QUEUE_SENT 1 of stop 7", gap));
+      reg_expect(6, REG_HANDLES + 4 * 1 + 1, 32'h0002_0002, '1, $sformatf("read meeting an update, gap %0d: HANDLE_POINTS 1 of stop 6", gap));
+
+      // The producer then needs every credit back
+      set_control(7, 16, model.mark_wait[7]);
+      write_list[6] = '{1, 1, 1};
+      read_mode[7] = READ_POLL;
+      waited = 0;
+      while ((write_list[6].size() != 0 || write_active[6] || model.held(7, 1) != 0) && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(10);
+      read_mode[7] = READ_IDLE;
+      if (model.reads[7][1] != 5) begin
+        fail($sformatf("read meeting an update, gap %0d: %0d of 5 entries read", gap, model.reads[7][1]));
+      end
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -2144,6 +2474,9 @@ module hwq_tb;
     if (strict_empty_reads == 0 || strict_data_reads == 0) begin
       fail("DR-2: read latency not seen on both empty and non-empty queues");
     end
+
+    test_model_cases();
+    sweep_tables();
     check_counters("after the directed cases");
   endtask
 
@@ -2237,6 +2570,24 @@ module hwq_tb;
     end
     if (egress_landing_max > base_egress + wait_bound) begin
       fail($sformatf("gateway updates waited: stop 4 to noc_out took %0d cycles, bound %0d", egress_landing_max, base_egress + wait_bound));
+    end
+
+    // The longest mark wait, which holds stop 1's wait count at its limit
+    set_control(1, model.threshold[1], 255);
+    model.landing_limit = 400;
+    landing_max[1] = 0;
+    write_mode[0] = WRITE_STREAM;
+    write_mode[7] = WRITE_STREAM;
+    wait_cycles(100);
+    write_mode[1] = WRITE_SINGLE;
+    wait_cycles(900);
+    write_mode[1] = WRITE_IDLE;
+    wait_cycles(350);
+    write_mode[0] = WRITE_IDLE;
+    write_mode[7] = WRITE_IDLE;
+    $display("mark wait 255: stop 1 to stop 3 %0d cycles", landing_max[1]);
+    if (landing_max[1] == 0 || landing_max[1] > base_stop + 255 + 24) begin
+      fail($sformatf("stop 1 with a mark wait of 255: write took %0d cycles, bound %0d", landing_max[1], base_stop + 255 + 24));
     end
     drain(600, "starvation");
     check_counters("after the streams");

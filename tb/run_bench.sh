@@ -1,10 +1,10 @@
 #!/bin/bash
-# Builds the testbench with Verilator in build/tb and runs each test.
+# Builds the testbench with Verilator in build/tb (or $BENCH_OUT) and runs each test.
 # Usage: tb/run_bench.sh [plusargs entry ...]   (default: every run)
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/tb
+out=${BENCH_OUT:-build/tb}
 threads=${THREADS:-4}
 mkdir -p "$out"
 
