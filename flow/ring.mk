@@ -1,5 +1,5 @@
-# Ring top: synthesis with the stops as black boxes, floorplan, power grid and placement.
-# Each stage reruns only when the contents of its inputs or its command change.
+# Ring top: synthesis with the stops as black boxes, floorplan, power grid, placement, clock tree, routing,
+# final layout and hand-off views. Each stage reruns only when the contents of its inputs or its command change.
 
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -19,15 +19,27 @@ RING_RTL ?= rtl/hwq_pkg.sv \
 # scan twin.
 RING_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# The stop's abstract and slow-corner view, as the stop's flow writes them
+# The stop's abstract and slow-corner view, as the stop's flow writes them. A Liberty view counts only once it
+# is newer than the stop's final database; until then the stops are timed as black boxes.
 RING_STOP_LEF ?= build/stop/views/hwq_stop.lef
-RING_STOP_LIB ?= $(wildcard build/stop/views/hwq_stop_slow.lib)
+RING_STOP_LIB ?= $(shell test build/stop/views/hwq_stop_slow.lib -nt build/stop/6_final.odb 2>/dev/null && \
+                   echo build/stop/views/hwq_stop_slow.lib)
+RING_STOP_GDS ?= $(firstword $(wildcard build/stop/final/hwq_stop.gds build/stop/6_final.gds))
+
+# The stop's mean register clock arrival behind its clk pin at the slow corner (ps), from the stop's clock tree
+# stage. The top's tree takes it from the stop's Liberty view instead when one is read.
+RING_STOP_LATENCY ?= 304
 
 RING_SYNTH_V := $(RING_BUILD)/synth/hwq_ring.v
 RING_FLOORPLAN_ODB := $(RING_BUILD)/floorplan.odb
 RING_PDN_ODB := $(RING_BUILD)/pdn.odb
 RING_GLOBAL_ODB := $(RING_BUILD)/global.odb
 RING_PLACE_ODB := $(RING_BUILD)/place.odb
+RING_CTS_ODB := $(RING_BUILD)/cts.odb
+RING_CTS_REPAIR_ODB := $(RING_BUILD)/cts_repair.odb
+RING_GRT_ODB := $(RING_BUILD)/grt.odb
+RING_ROUTE_ODB := $(RING_BUILD)/route.odb
+RING_FINAL := $(RING_BUILD)/final
 
 # Placement is timed in the functional mode
 RING_SDC := flow/sdc/hwq_ring_func.sdc flow/sdc/hwq_ring_ports.sdc
@@ -38,11 +50,16 @@ RING_PLACE_TCL := flow/ring/place.tcl flow/ring/fanout.tcl flow/common/ring_scan
 RING_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
            RING_SDC="$(RING_SDC)" \
            RING_STOP_LIB="$(RING_STOP_LIB)"
+RING_LATE_ENV = $(RING_ENV) RING_STOP_LATENCY=$(RING_STOP_LATENCY) RING_REPORTS=$(RING_BUILD)/reports
 
-.PHONY: ring-synth ring-floorplan ring-pdn ring-place ring-clean
+# The stages after placement time both corners, and the stop's fast view sits beside its slow one
+RING_CORNER_TCL := flow/ring/corners.tcl flow/common/constraints.tcl $(RING_SDC) $(RING_STOP_LIB) \
+                   $(subst _slow.lib,_fast.lib,$(RING_STOP_LIB))
+
+.PHONY: ring-synth ring-floorplan ring-pdn ring-place ring-cts ring-route ring-final ring-gds ring-views ring-signoff ring-clean
 
 ring-synth:
-	@$(RING_STAGE) $(RING_BUILD)/synth.hash $(RING_BUILD)/logs/synth.log $(RING_RTL) flow/ring/config.mk flow/ring/synth.sh flow/sdc/hwq_ring_func.sdc -- \
+	@$(RING_STAGE) $(RING_BUILD)/synth.hash $(RING_BUILD)/logs/synth.log $(RING_RTL) flow/ring/config.mk flow/ring/keep.tcl flow/ring/synth.sh flow/sdc/hwq_ring_func.sdc -- \
 	  env FLOW_HOME=$(FLOW_HOME) RING_THREADS=$(RING_THREADS) RING_RTL="$(abspath $(RING_RTL))" \
 	  RING_DONT_USE="$(RING_DONT_USE)" flow/ring/synth.sh
 
@@ -62,5 +79,60 @@ ring-place: ring-pdn
 	  RING_REPORTS=$(RING_BUILD)/reports \
 	  $(RING_OPENROAD) flow/ring/place.tcl
 
+ring-cts: ring-place
+	@$(RING_STAGE) $(RING_BUILD)/cts.hash $(RING_BUILD)/logs/cts.log $(RING_PLACE_ODB) flow/ring/cts.tcl $(RING_CORNER_TCL) -- \
+	  env $(RING_LATE_ENV) RING_IN=$(RING_PLACE_ODB) RING_OUT=$(RING_CTS_ODB) \
+	  $(RING_OPENROAD) flow/ring/cts.tcl
+	@$(RING_STAGE) $(RING_BUILD)/cts_repair.hash $(RING_BUILD)/logs/cts_repair.log $(RING_CTS_ODB) flow/ring/cts_repair.tcl \
+	  $(RING_CORNER_TCL) -- \
+	  env $(RING_LATE_ENV) RING_IN=$(RING_CTS_ODB) RING_OUT=$(RING_CTS_REPAIR_ODB) \
+	  $(RING_OPENROAD) flow/ring/cts_repair.tcl
+
+ring-route: ring-cts
+	@$(RING_STAGE) $(RING_BUILD)/grt.hash $(RING_BUILD)/logs/grt.log $(RING_CTS_REPAIR_ODB) flow/ring/global_route.tcl \
+	  $(RING_CORNER_TCL) -- \
+	  env $(RING_LATE_ENV) RING_IN=$(RING_CTS_REPAIR_ODB) RING_OUT=$(RING_GRT_ODB) \
+	  $(RING_OPENROAD) flow/ring/global_route.tcl
+	@$(RING_STAGE) $(RING_BUILD)/route.hash $(RING_BUILD)/logs/route.log $(RING_GRT_ODB) flow/ring/detail_route.tcl -- \
+	  env $(RING_LATE_ENV) RING_IN=$(RING_GRT_ODB) RING_OUT=$(RING_ROUTE_ODB) \
+	  $(RING_OPENROAD) flow/ring/detail_route.tcl
+
+ring-final: ring-route
+	@$(RING_STAGE) $(RING_BUILD)/final.hash $(RING_BUILD)/logs/final.log $(RING_ROUTE_ODB) flow/ring/final.tcl -- \
+	  env $(RING_LATE_ENV) RING_IN=$(RING_ROUTE_ODB) RING_FINAL=$(RING_FINAL) \
+	  $(RING_OPENROAD) flow/ring/final.tcl
+	@$(RING_STAGE) $(RING_BUILD)/gds.hash $(RING_BUILD)/logs/gds.log $(RING_FINAL)/hwq_ring.def $(RING_STOP_LEF) $(RING_STOP_GDS) -- \
+	  $(MAKE) --no-print-directory -f flow/ring.mk ring-gds RING_STOP_GDS="$(RING_STOP_GDS)"
+
+# GDS from the DEF with the platform's layer map. The stops come from their own GDS when it exists, otherwise
+# they stay LEF abstracts and their cells are empty. The .lyt finds its LEFs relative to the DEF's folder.
+RING_PLATFORM := $(FLOW_HOME)/platforms/asap7
+ring-gds:
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(RING_PLATFORM)/KLayout/asap7.lyt --output $(RING_FINAL)/asap7.lyt \
+	  --lef-files $(RING_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,L R SL,$(RING_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(RING_STOP_LEF)) \
+	  --reference-dir $(RING_FINAL)
+	GDS_ALLOW_EMPTY='fake.*|hwq_stop' klayout -zz -rd design_name=hwq_ring -rd in_def=$(RING_FINAL)/hwq_ring.def \
+	  -rd in_files="$(foreach vt,L R SL,$(RING_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(RING_STOP_GDS)" \
+	  -rd seal_file= -rd out_file=$(RING_FINAL)/hwq_ring.gds -rd tech_file=$(RING_FINAL)/asap7.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py
+	@echo "ring: GDS with the stops $(if $(RING_STOP_GDS),from $(RING_STOP_GDS),as empty LEF abstracts)"
+
+# Hand-off views, one OpenROAD session a corner: with several corners loaded, every Liberty view would get the
+# slow corner's delays
+RING_VIEW_CORNERS := slow fast typical
+ring-views: ring-final
+	@$(RING_STAGE) $(RING_BUILD)/views.hash $(RING_BUILD)/logs/views.log $(RING_FINAL)/hwq_ring.odb flow/ring/views.tcl \
+	  $(RING_CORNER_TCL) -- \
+	  sh -c 'for corner in $(RING_VIEW_CORNERS); do \
+	    env $(RING_LATE_ENV) RING_CORNER=$$corner RING_IN=$(RING_FINAL)/hwq_ring.odb RING_VIEWS=$(RING_BUILD)/views \
+	      $(RING_OPENROAD) flow/ring/views.tcl || exit 1; done'
+
+# Sign-off of the top on its final layout
+ring-signoff: ring-final
+	signoff run signoff/hwq_ring.toml -j $(RING_THREADS) --out build/signoff/hwq_ring
+
 ring-clean:
-	rm -rf $(RING_BUILD)/orfs $(RING_BUILD)/synth $(RING_BUILD)/logs $(RING_BUILD)/reports $(RING_BUILD)/*.odb $(RING_BUILD)/*.hash
+	rm -rf $(RING_BUILD)/orfs $(RING_BUILD)/synth $(RING_BUILD)/logs $(RING_BUILD)/reports $(RING_BUILD)/*.odb $(RING_BUILD)/*.hash \
+	  $(RING_FINAL) $(RING_BUILD)/views

@@ -1,2 +1,14 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 stop_q32_place,hwq_stop,detailed placement,63.5,0,,,,,"QUEUES=32, ideal clocks, slow corner, placement parasitics; die 133.5 x 90.2 um, utilization 53.9%"
+stop_q28_place,hwq_stop,detailed placement,12.3,0,,,,3719,"QUEUES=28, ideal clocks, slow corner, placement parasitics; die 129.4 x 87.5 um, utilization 54.6%, check_floorplan passed"
+stop_cts_a,hwq_stop,clock tree,,,,,,,"root buffer at the clk pin: 113 delay buffers, mean arrival 353 ps, 3,606 hold buffers at slow and fast; dropped"
+stop_cts_b,hwq_stop,clock tree,,,,,,,"no root buffer: 19 delay buffers, mean 317 ps, macro clocks 210 to 267 ps, 3,145 hold buffers"
+stop_cts,hwq_stop,clock tree repair,4.6,0,9.9,,,4219,"ungated branch trimmed, SRAM gates on trunk nets (macros 212 to 233 ps, mean 304 ps), hold repair in func and MBIST, 2,738 hold buffers, 28,137 cells, utilization 58.7%; placement parasitics"
+stop_groute_1,hwq_stop,global route,,,,1394,,,"25% adjustment on every layer: M2 500, M4 722, M6 159 overflow in the middle of the logic band; stopped after 21 minutes"
+stop_groute,hwq_stop,global route,-7.8,-15.6,5.0,0,,,"M4 and M6 at 15% adjustment, non-default rule kept on 160 trunk nets only; overflow 0 after 9 extra iterations; misses are clock gate enables (u_bank3.u_input_gate); global route parasitics, slow and fast"
+ring_place_merged,hwq_ring,placement,-93.0,-1339.1,15.7,,,,"stops as black boxes, ideal clocks, slow corner; synthesis merged the three local_rst_n copies into u_return2"
+ring_place,hwq_ring,placement,-35.2,-35.2,37.8,,,93311,"stops as black boxes, ideal clocks, slow corner; own reset copy per return stage (keep); area includes the stops"
+ring_place_scan64,hwq_ring,placement,-35.2,-35.2,27.7,,,93311,"as ring_place with scan_in[64] timed from ctl_clk; one endpoint, core_rst_n to u_return2.local_rst_n"
+ring_cts_first,hwq_ring,clock tree and repair,-136.4,-623.4,10.0,,,93608,"slow and fast, placement parasitics, stop insertion delay 304 ps (estimate); 2259 hold buffers; scan_in[64] still on clk"
+ring_cts,hwq_ring,clock tree and repair,-10.8,-30.0,10.0,,,93597,"strip registers grouped by nearest tap; clock skew 186.5 ps; 2001 hold buffers; noc_in_data to gated u_gateway.in_data"
+ring_grt_stopped,hwq_ring,global route (stopped),,,,unresolved after 33 of 50 extra iterations,,,"M2-M7 signals, M4-M7 clocks, 25% adjustment; stopped after about 17 min without a congestion report; cause not yet read"

@@ -42,9 +42,19 @@ set_output_delay {*}$ctl_outside -max 2000 $reg_outputs
 set_output_delay {*}$ctl_outside -min 0 $reg_outputs
 
 # Scan ports, at the mode's scan_port_delay
-set scan_inputs [get_ports {scan_en scan_in}]
+# Chain 64 begins on the register bridge's ctl_clk flops, so its input counts from ctl_clk. Against clk it would
+# meet the 1,000 ps bound between the clocks with the whole clk latency in front of it.
+set ctl_scan_input [get_ports {scan_in[64]}]
+set scan_inputs [get_ports scan_en]
+foreach port [get_ports {scan_in[*]}] {
+  if {[get_full_name $port] ne [get_full_name $ctl_scan_input]} {
+    lappend scan_inputs $port
+  }
+}
 set_input_delay {*}$clk_outside -max $scan_port_delay $scan_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_inputs
+set_input_delay {*}$ctl_outside -max $scan_port_delay $ctl_scan_input
+set_input_delay {*}$ctl_outside -min 0 $ctl_scan_input
 set_output_delay {*}$clk_outside -max $scan_port_delay [get_ports scan_out]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out]
 

@@ -1,0 +1,327 @@
+# Ring top clock tree: a balanced trunk in the south strip to every stop's clk pin, and trees for the top's own
+# registers, delayed to the stops' mean register arrival
+
+set ring_corners {slow fast}
+source [file join [file dirname [info script]] corners.tcl]
+source flow/common/constraints.tcl
+read_db $::env(RING_IN)
+read_sdc_strict $::env(RING_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The platform estimates clock wires at 51 ohm/um. The trunk and the trees are routed on M4 to M6, which are
+# nearer 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set clock_net [[$block findBTerm clk] getNet]
+
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+proc iterm_x {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Trunk
+# The clock enters among the south pins at the east end and is carried along the strip to the middle of the
+# stop row. From there it splits three times, so every stop's tap sees the same wire (about 470 um) and the
+# same seven buffers, and neighbours see no skew on their ring hop. Buffers stand at most about 140 um apart.
+set strip_top [expr {[lindex [[$block findInst u_stop0] getLocation] 1] / double($dbu)}]
+set trunk_y [expr {$strip_top / 2}]
+set tap_y [expr {$strip_top - 3.0}]
+set stop_x {}
+for {set stop 0} {$stop < 8} {incr stop} {
+  lappend stop_x [iterm_x [[$block findInst u_stop$stop] findITerm clk]]
+}
+set c_x {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  lappend c_x [expr {([lindex $stop_x [expr {2 * $pair}]] + [lindex $stop_x [expr {2 * $pair + 1}]]) / 2}]
+}
+set b_x [list [expr {([lindex $c_x 0] + [lindex $c_x 1]) / 2}] [expr {([lindex $c_x 2] + [lindex $c_x 3]) / 2}]]
+set a_x [expr {([lindex $b_x 0] + [lindex $b_x 1]) / 2}]
+
+set pin_x [iterm_x [lindex [[lindex [$clock_net getBTerms] 0] getBPins] 0]]
+set root_net [clock_buffer clktrunk_root $trunk_master $pin_x 1.0 $clock_net]
+set feed_count [expr {int(ceil(($pin_x - $a_x) / 140.0))}]
+set feed_net $root_net
+for {set index 1} {$index < $feed_count} {incr index} {
+  set x [expr {$pin_x - ($pin_x - $a_x) * $index / $feed_count}]
+  set feed_net [clock_buffer clktrunk_feed$index $trunk_master $x $trunk_y $feed_net]
+}
+set a_net [clock_buffer clktrunk_a $trunk_master $a_x $trunk_y $feed_net]
+
+set tap_nets {}
+for {set half 0} {$half < 2} {incr half} {
+  set x [lindex $b_x $half]
+  set repeater_net [clock_buffer clktrunk_b${half}_repeater $trunk_master [expr {($a_x + $x) / 2}] $trunk_y $a_net]
+  set b_net [clock_buffer clktrunk_b$half $trunk_master $x $trunk_y $repeater_net]
+  for {set quarter 0} {$quarter < 2} {incr quarter} {
+    set pair [expr {2 * $half + $quarter}]
+    set c_net [clock_buffer clktrunk_c$pair $trunk_master [lindex $c_x $pair] $trunk_y $b_net]
+    dict set tap_nets c$pair $c_net
+    for {set side 0} {$side < 2} {incr side} {
+      set stop [expr {2 * $pair + $side}]
+      set tap_net [clock_buffer clktrunk_tap$stop $trunk_master [lindex $stop_x $stop] $tap_y $c_net]
+      set stop_clock [[$block findInst u_stop$stop] findITerm clk]
+      $stop_clock disconnect
+      $stop_clock connect $tap_net
+      dict set tap_nets tap$stop $tap_net
+    }
+  }
+}
+puts [format "ring: clock trunk from x = %.1f um to the middle at %.1f um, %d feed repeaters, taps at the stops' clk pins" \
+  $pin_x $a_x [expr {$feed_count - 1}]]
+
+# Register groups
+# The return stages and the MBIST command register stand in their fences along the strip, and most of the rest
+# in the east block. Registers that placement pulled out of the east block into the strip join the stop whose
+# tap is nearest, because a tree from the east block would reach them late. Each group gets a root buffer at
+# its centre, fed from the trunk net nearest to it, and a tree of its own.
+set east_edge [expr {[lindex $stop_x 7] + 60.0}]
+set groups {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[$inst getName] eq "clktrunk_root"} {
+    continue
+  }
+  set group [$inst getGroup]
+  set x [iterm_x $iterm]
+  if {$group ne "NULL"} {
+    set name [$group getName]
+  } elseif {$x > $east_edge} {
+    set name east
+  } else {
+    set nearest 0
+    for {set stop 1} {$stop < 8} {incr stop} {
+      if {abs([lindex $stop_x $stop] - $x) < abs([lindex $stop_x $nearest] - $x)} {
+        set nearest $stop
+      }
+    }
+    set name strip$nearest
+  }
+  dict lappend groups $name $iterm
+}
+
+set tree_nets {}
+set group_roots {}
+dict for {name sinks} $groups {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm $sinks {
+    set x_sum [expr {$x_sum + [iterm_x $iterm]}]
+    set y_sum [expr {$y_sum + [lindex [$iterm getAvgXY] 2] / double($dbu)}]
+  }
+  set x [expr {$x_sum / [llength $sinks]}]
+  set y [expr {$y_sum / [llength $sinks]}]
+
+  # Nearest net of the two lowest trunk levels
+  set best ""
+  dict for {tap net} $tap_nets {
+    set driver_x [iterm_x [$net getFirstOutput]]
+    set gap [expr {abs($driver_x - $x)}]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $net $driver_x]
+    }
+  }
+  lassign $best gap tap_net driver_x
+  set group_net [clock_buffer clkgroup_$name $trunk_master $x $y $tap_net]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $group_net
+  }
+  lappend tree_nets $group_net
+  dict set group_roots $name [$block findInst clkgroup_$name]
+  puts [format "ring: group %s, %d sinks about x = %.0f um, hung on %s" $name [llength $sinks] $x [$tap_net getName]]
+}
+
+# Clock gates get trees of their own, and so does ctl_clk
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+lappend tree_nets [[$block findBTerm ctl_clk] getNet]
+global_connect
+
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets { $net getName }] " "] \
+  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
+detailed_placement
+
+# Balance
+# The stops' port budgets count from the mean clock arrival at their own registers, which lies the stop's
+# insertion delay behind its clk pin. The top's registers must arrive there too, so each group's root gets a
+# chain of delay buffers ahead of it, next to its trunk net.
+set ::clock_tree_built 1
+read_sdc_strict $::env(RING_SDC)
+estimate_parasitics -placement
+
+if {[info exists ::env(RING_STOP_LIB)] && $::env(RING_STOP_LIB) ne ""} {
+  # The view gives the stop's insertion delay as min and max clock tree paths, and the budgets take the middle
+  set stream [open $::env(RING_STOP_LIB)]
+  set text [read $stream]
+  close $stream
+  set sum 0.0
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path\s*;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "ring: $::env(RING_STOP_LIB) gives no ${side}_clock_tree_path on clk"
+    }
+    set sum [expr {$sum + $value}]
+  }
+  set stop_latency [expr {$sum / 2}]
+} else {
+  set stop_latency $::env(RING_STOP_LATENCY)
+}
+
+proc slow_arrival {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {1e12 * [dict get $times clk slow]}]
+}
+
+# A stop without a Liberty view has no timing arcs, so each pin is measured at its tap, 3 um away
+set pin_sum 0.0
+for {set stop 0} {$stop < 8} {incr stop} {
+  set arrival [slow_arrival [get_pins clktrunk_tap$stop/Y]]
+  puts [format "ring: u_stop%d clk tap at %.1f ps" $stop $arrival]
+  set pin_sum [expr {$pin_sum + $arrival}]
+}
+set target [expr {$pin_sum / 8 + $stop_latency}]
+puts [format "ring: stop insertion delay %.1f ps, so the stops' registers arrive at %.1f ps on average" $stop_latency $target]
+
+# Register clock pins below a net, through clock buffers and gates
+proc register_clocks {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(SDF|DFF|DLL)} [$master getName]]} {
+        dict set found [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
+      } elseif {[regexp {^(BUF|ICG)} [$master getName]]} {
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc group_mean {members} {
+  lassign [::clock_arrival::measure clk] clock pins means
+  set sum 0.0
+  set count 0
+  dict for {pin corners} $pins {
+    if {[dict exists $members [get_full_name $pin]]} {
+      set sum [expr {$sum + [dict get $corners slow]}]
+      incr count
+    }
+  }
+  return [expr {1e12 * $sum / $count}]
+}
+
+# A group whose own tree is deeper than the stop's moves up the trunk, to the net that leaves it nearest the
+# target. Wire counts at about 0.45 ps/um, as on the trunk.
+set trunk_arrivals {}
+foreach net [$block getNets] {
+  if {[string match clktrunk_* [$net getName]]} {
+    set driver [$net getFirstOutput]
+    dict set trunk_arrivals [$net getName] [list [slow_arrival [get_pins [[$driver getInst] getName]/Y]] [iterm_x $driver]]
+  }
+}
+
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+dict for {name root} $group_roots {
+  set members [register_clocks [[$root findITerm Y] getNet]]
+  if {[dict size $members] == 0} {
+    continue
+  }
+  set mean [group_mean $members]
+  set hang [[$root findITerm A] getNet]
+  set own [expr {$mean - [lindex [dict get $trunk_arrivals [$hang getName]] 0]}]
+  if {$mean > $target + 10.0} {
+    set wanted [expr {$target - $own}]
+    set root_x [iterm_x [$root findITerm A]]
+    set best ""
+    dict for {net_name entry} $trunk_arrivals {
+      lassign $entry arrival driver_x
+      set cost [expr {$wanted - $arrival - 0.45 * abs($driver_x - $root_x)}]
+      if {$cost >= 0 && ($best eq "" || $cost < [lindex $best 0])} {
+        set best [list $cost $net_name]
+      }
+    }
+    if {$best ne ""} {
+      [$root findITerm A] disconnect
+      [$root findITerm A] connect [$block findNet [lindex $best 1]]
+      estimate_parasitics -placement
+      puts [format "ring: group %s, own tree %.1f ps, moved up to %s" $name $own [lindex $best 1]]
+      set mean [group_mean $members]
+    }
+  }
+  set before $mean
+  set added 0
+  set step 0.0
+  while {1} {
+    set gap [expr {$target - $mean}]
+    if {$gap < 0.6 * $step || ($step == 0.0 && $gap < 10.0)} {
+      break
+    }
+    set count [expr {$step == 0.0 ? 1 : max(1, int(floor($gap / $step - 0.4)))}]
+    set root_input [$root findITerm A]
+    set feed [$root_input getNet]
+    # The chain stands beside the group's root, so each delay buffer drives a short wire
+    set root_location [$root getLocation]
+    for {set index 0} {$index < $count} {incr index} {
+      set delay_name clkdelay_${name}_$added
+      $root_input disconnect
+      set delay [odb::dbInst_create $block $delay_master $delay_name]
+      [$delay findITerm A] connect $feed
+      set feed [odb::dbNet_create $block $delay_name]
+      $feed setSigType CLOCK
+      [$delay findITerm Y] connect $feed
+      $root_input connect $feed
+      $delay setLocation {*}$root_location
+      $delay setPlacementStatus PLACED
+      incr added
+    }
+    estimate_parasitics -placement
+    set after [group_mean $members]
+    set step [expr {($after - $before) / $added}]
+    set mean $after
+  }
+  puts [format "ring: group %s, %d registers from %.1f to %.1f ps with %d delay buffers" $name \
+    [dict size $members] $before $mean $added]
+}
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Clock arrival at the end
+puts [format "ring: mean register arrival %.1f ps against %.1f ps for the stops' registers" [mean_clock_arrival clk slow] $target]
+report_clock_skew
+write_db $::env(RING_OUT)

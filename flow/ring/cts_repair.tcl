@@ -1,0 +1,47 @@
+# Setup and hold repair of the ring top on its built tree, at the slow and fast corners
+
+set ring_corners {slow fast}
+source [file join [file dirname [info script]] corners.tcl]
+source flow/common/constraints.tcl
+set reports $::env(RING_REPORTS)
+file mkdir $reports
+read_db $::env(RING_IN)
+
+# Port budgets count from the registers' mean clock arrival now
+set ::clock_tree_built 1
+read_sdc_strict $::env(RING_SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+estimate_parasitics -placement
+puts [format "ring: before repair, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+repair_timing -setup -repair_tns 100
+
+# Hold repair also covers the scan chains and the MBIST mode. scan_en and bist_mode are let free for it, so the
+# chains' scan inputs and the MBIST paths are timed, and paths from the two pins themselves are cut.
+unset_case_analysis [get_ports {scan_en bist_mode}]
+set_false_path -from [get_ports {scan_en bist_mode}]
+repair_timing -hold -hold_margin 10
+unset_path_exceptions -from [get_ports {scan_en bist_mode}]
+set_case_analysis 0 [get_ports {scan_en bist_mode}]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+write_db $::env(RING_OUT)
+
+# Reports
+report_clock_skew > $reports/cts_timing.rpt
+foreach corner $ring_corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -format end >> $reports/cts_timing.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -format end >> $reports/cts_timing.rpt
+}
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+  >> $reports/cts_timing.rpt
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1 >> $reports/cts_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.rpt
+report_design_area
+puts [format "ring: after repair, setup wns %.1f ps, tns %.1f ps, hold %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]

@@ -1,0 +1,27 @@
+# Ring top final layout: antenna check, fill, database, DEF and netlist
+
+source [file join [file dirname [info script]] kit.tcl]
+set reports $::env(RING_REPORTS)
+set final $::env(RING_FINAL)
+file mkdir $final
+read_db $::env(RING_IN)
+
+# The kit's technology LEF carries no antenna rules, so this normally finds nothing. Should it find a net, the
+# router's jumpers mend it.
+set_routing_layers -signal M2-M7 -clock M4-M7
+if {[check_antennas -report_file $reports/final_antennas.rpt]} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $reports/final_antenna_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $reports/final_antennas.rpt
+}
+
+# Fill every free site. Decap cells are left out because, placed after routing, they can sit against wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+write_db $final/hwq_ring.odb
+write_def $final/hwq_ring.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $final/hwq_ring.v
+report_design_area

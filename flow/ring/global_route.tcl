@@ -1,0 +1,63 @@
+# Global route of the ring top, then repair on routed wire estimates at the slow and fast corners
+
+set ring_corners {slow fast}
+source [file join [file dirname [info script]] corners.tcl]
+source flow/common/constraints.tcl
+set reports $::env(RING_REPORTS)
+file mkdir $reports
+read_db $::env(RING_IN)
+set ::clock_tree_built 1
+read_sdc_strict $::env(RING_SDC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# The top's signals take M2 to M7 and its clocks M4 to M7. The stops' abstracts block M1 to M6 over their whole
+# area apart from the pins, so over a stop only M7 is free.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# The route finishes even with overflow, so that its congestion map can be read, and the stage then stops
+# before any repair
+pin_access
+file delete $reports/grt_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose
+if {[file exists $reports/grt_congestion.rpt] && [file size $reports/grt_congestion.rpt] > 0} {
+  error "ring: global route leaves overflow, see $reports/grt_congestion.rpt"
+}
+estimate_parasitics -global_routing
+puts [format "ring: after global route, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Repair
+repair_design
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports {scan_en bist_mode}]
+set_false_path -from [get_ports {scan_en bist_mode}]
+repair_timing -hold -hold_margin 5
+unset_path_exceptions -from [get_ports {scan_en bist_mode}]
+set_case_analysis 0 [get_ports {scan_en bist_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+write_db $::env(RING_OUT)
+
+# Reports
+set report $reports/grt_timing.rpt
+report_clock_skew > $report
+foreach corner $ring_corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -format end >> $report
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -format end >> $report
+}
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_drv.rpt
+report_design_area
+puts [format "ring: after repair, setup wns %.1f ps, tns %.1f ps, hold %.1f ps" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+
+# Detailed routing is worth its time only when global routing leaves timing within 20 ps of closure
+set setup_slack [sta::worst_slack -max]
+if {$setup_slack < -20} {
+  error [format "ring: setup misses by %.0f ps after global route" [expr {-$setup_slack}]]
+}
