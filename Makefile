@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 JOBS ?= 14
 
-.PHONY: all test ci bench bench-stop bench-ring early model xcheck
+.PHONY: all test ci bench bench-stop bench-ring early model xcheck signoff
 
 all: test
 
@@ -33,6 +33,13 @@ bench-ring:
 early: stop-global ring-synth
 	$(SIGNOFF) run signoff/hwq_stop.toml --early $(STOP_GLOBAL_ODB) --out build/signoff/ci_stop_early
 	$(SIGNOFF) run signoff/hwq_ring.toml --early $(RING_SYNTH_V) --out build/signoff/ci_ring_early
+
+# Every level from a clean checkout to GDS, sign-off at both levels and the
+# project's own checks on their outputs; takes hours, outside CI
+signoff:
+	$(MAKE) --no-print-directory stop-signoff
+	$(MAKE) --no-print-directory ring-signoff
+	bash scripts/own_checks.sh
 
 # Protocol models, outside CI
 model:

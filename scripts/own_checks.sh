@@ -1,0 +1,60 @@
+#!/bin/bash
+# Project checks on the sign-off outputs of both levels; exits 1 if any fails or cannot run
+cd "$(dirname "$0")/.."
+
+stop=build/signoff/hwq_stop
+ring=build/signoff/hwq_ring
+passed=0
+failed=0
+
+step() {
+  echo "== $*"
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "FAILED: $*"
+  fi
+}
+
+# Flat timing, every mode at both corners
+for mode in func mbist shift; do
+  for corner in slow fast; do
+    spef=SS
+    [ "$corner" = fast ] && spef=FF
+    step scripts/flat_timing.tcl -mode "$mode" -corner "$corner" \
+      -ring "$ring/layout/final.v" -stop "$stop/layout/final.v" \
+      -ring_spef "$ring/parasitics/$spef.spef" -stop_spef "$stop/parasitics/$spef.spef"
+  done
+done
+
+# SRAM paths at the slow corner, stop alone and flat
+for mode in func mbist shift; do
+  step scripts/sram_slack.tcl -mode "$mode" -corner slow \
+    -stop "$stop/layout/final.v" -stop_spef "$stop/parasitics/SS.spef"
+  step scripts/sram_slack.tcl -mode "$mode" -corner slow \
+    -ring "$ring/layout/final.v" -stop "$stop/layout/final.v" \
+    -ring_spef "$ring/parasitics/SS.spef" -stop_spef "$stop/parasitics/SS.spef"
+done
+
+# Targets that signoff does not measure
+step scripts/check_targets.tcl -items cells,ir \
+  -ring "$ring/layout/final.v" -stop "$stop/layout/final.v"
+for mode in func mbist shift; do
+  for corner in slow fast; do
+    spef=SS
+    [ "$corner" = fast ] && spef=FF
+    step scripts/check_targets.tcl -items clocks -mode "$mode" -corner "$corner" \
+      -ring "$ring/layout/final.v" -stop "$stop/layout/final.v" \
+      -ring_spef "$ring/parasitics/$spef.spef" -stop_spef "$stop/parasitics/$spef.spef"
+  done
+done
+
+# Scan chains and MBIST on the final netlists, and the four-state reset check
+step scripts/scan_shift.sh "$stop/layout/final.v" "$ring/layout/final.v"
+step scripts/gate_mbist.sh "$ring/layout/final.v" "$stop/layout/final.v"
+step bash tests/xcheck/run.sh
+step make --no-print-directory stop-check
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
