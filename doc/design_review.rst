@@ -115,5 +115,8 @@ named by their plusargs (``test=directed`` and so on).
      - Reset is synchronized on assertion too. The outputs are cleared on one
        edge and the logic on the next, and the minimum reset length counts
        these cycles.
-     - ``test=resets``, static timing of the ready and valid outputs as
-       ordinary register outputs.
+     - ``test=resets``: every ready, valid and acknowledge output changes
+       only on its clock's edge, and from quiet ports ``rst_n`` or
+       ``ctl_rst_n`` falling 1 ps before an edge clears them exactly on the
+       third edge. The check fails on a copy of the RTL whose reset asserts
+       asynchronously.

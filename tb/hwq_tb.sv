@@ -667,6 +667,38 @@ module hwq_tb;
     reg_ack_before = reg_ack;
   end
 
+  // Handshake outputs change only in the time step of their own clock's
+  // rising edge. One cleared straight from a reset pin would change between
+  // edges, inside the setup window of the logic that samples it.
+  real clk_edge_time = -1.0;
+  real ctl_edge_time = -1.0;
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+  end
+
+  always @(posedge ctl_clk) begin
+    ctl_edge_time = $realtime;
+  end
+
+  function automatic logic [25:0] handshake_outputs();
+    return {client_wr_ready, client_rd_ready, client_rsp_valid, noc_in_ready, noc_out_valid};
+  endfunction
+
+  always @(client_wr_ready or client_rd_ready or client_rsp_valid or noc_in_ready or noc_out_valid) begin
+    if (checks_on && $realtime != clk_edge_time) begin
+      fail($sformatf("ready or valid output changed at %0.3f ns, between clk edges (last edge at %0.3f ns)",
+                     $realtime, clk_edge_time));
+    end
+  end
+
+  always @(reg_ack) begin
+    if (checks_on && $realtime != ctl_edge_time) begin
+      fail($sformatf("reg_ack changed at %0.3f ns, between ctl_clk edges (last edge at %0.3f ns)",
+                     $realtime, ctl_edge_time));
+    end
+  end
+
   // Register accesses, four-phase, made by one process for every caller so
   // that the handshake is not copied into each call site. An access cut by
   // ctl_rst_n is dropped, as the requester is reset with the port.
@@ -1782,12 +1814,133 @@ module hwq_tb;
     end
   endtask
 
+  // Every ready high, an empty response held on each stop and an entry held
+  // on noc_out, so that all 26 handshake outputs are high and steady
+  task automatic raise_handshake_outputs();
+    int waited;
+    connect(2, 1, GATEWAY, 2, 0, 1);
+    write_list[2] = '{1};
+    write_mode[2] = WRITE_LIST;
+    noc_out_mode = READY_NEVER;
+    for (int s = 0; s < STOPS; s++) begin
+      response_mode[s] = READY_NEVER;
+      read_active[s] = 1'b1;
+      read_current_queue[s] = 0;
+    end
+
+    waited = 0;
+    while (handshake_outputs() != '1 && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (handshake_outputs() != '1) begin
+      fail($sformatf("handshake outputs %b, not all high before the reset", handshake_outputs()));
+    end
+  endtask
+
+  // The synchronizer's two flops take a falling rst_n on the first and
+  // second clk edges after it, and the port stage clears the outputs on the
+  // third. Until then they must hold, even when rst_n falls just before an
+  // edge.
+  task automatic rst_n_on_steady_outputs(int phase_ps);
+    logic [25:0] at_fall;
+    logic [25:0] expected;
+    raise_handshake_outputs();
+
+    @(posedge clk);
+    wait_ps(phase_ps);
+    at_fall = handshake_outputs();
+    rst_n = 1'b0;
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      @(posedge clk);
+      @(negedge clk);
+      expected = (edge_number < 3) ? at_fall : '0;
+      if (handshake_outputs() != expected) begin
+        fail($sformatf("rst_n fell %0d ps before clk edge 1: handshake outputs %b after edge %0d, expected %b",
+                       int'(period_ns * 1000.0) - phase_ps, handshake_outputs(), edge_number, expected));
+      end
+    end
+
+    @(posedge clk);
+    wait_ps(phase_ps);
+    rst_n = 1'b1;
+    wait_out_of_reset();
+    stop_writers();
+  endtask
+
+  // The same for ctl_rst_n and reg_ack. The requester holds reg_req high
+  // after reg_ack rises, which keeps reg_ack up until the port stage clears
+  // it, and drops reg_req after the third edge to avoid a second access.
+  task automatic ctl_rst_n_on_held_ack(int phase_ps);
+    int waited;
+    while (reg_busy) begin
+      @(negedge ctl_clk);
+    end
+    reg_busy = 1'b1;
+
+    @(negedge ctl_clk);
+    reg_addr = reg_address(5, REG_CONTROL);
+    reg_write = 1'b0;
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    waited = 0;
+    while (!reg_ack && waited < REG_TIMEOUT) begin
+      @(negedge ctl_clk);
+      waited++;
+    end
+    if (!reg_ack) begin
+      give_up("no reg_ack for the read held across ctl_rst_n");
+    end
+
+    @(posedge ctl_clk);
+    wait_ps(phase_ps);
+    ctl_rst_n = 1'b0;
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      @(posedge ctl_clk);
+      @(negedge ctl_clk);
+      if (reg_ack != (edge_number < 3)) begin
+        fail($sformatf("ctl_rst_n fell %0d ps before ctl_clk edge 1: reg_ack %b after edge %0d",
+                       int'(CTL_PERIOD_NS * 1000.0) - phase_ps, reg_ack, edge_number));
+      end
+    end
+
+    reg_req = 1'b0;
+    @(posedge ctl_clk);
+    wait_ps(phase_ps);
+    ctl_rst_n = 1'b1;
+    reg_busy = 1'b0;
+    wait_out_of_reset();
+    reg_expect_model(5, REG_CONTROL, "first register read after ctl_rst_n with reg_ack held");
+  endtask
+
   task automatic test_resets();
     write_mode_t saved [AGENTS];
     logic [31:0] value;
     int phase;
+    int clk_period_ps;
+    int ctl_period_ps;
     longint writes_before;
     int kind;
+
+    // Reset assertion at 1 ps after and before an edge, then at random phases
+    clk_period_ps = int'(period_ns * 1000.0);
+    for (int round = 0; round < 5; round++) begin
+      case (round)
+        0: phase = clk_period_ps - 1;
+        1: phase = 1;
+        default: phase = 1 + random_below(clk_period_ps - 1);
+      endcase
+      $display("rst_n on steady outputs, %0d ps after an edge, at cycle %0d", phase, cycle);
+      rst_n_on_steady_outputs(phase);
+    end
+    ctl_period_ps = int'(CTL_PERIOD_NS * 1000.0);
+    for (int round = 0; round < 3; round++) begin
+      phase = (round == 0) ? ctl_period_ps - 1 : 1 + random_below(ctl_period_ps - 1);
+      $display("ctl_rst_n with reg_ack held, %0d ps after a ctl_clk edge, at cycle %0d", phase, cycle);
+      ctl_rst_n_on_held_ack(phase);
+    end
+    response_mode = '{default: READY_ALWAYS};
+    noc_out_mode = READY_ALWAYS;
 
     model.landing_limit = WRITE_LATENCY_LIMIT + 16 + 24;
     start_reset_traffic();
