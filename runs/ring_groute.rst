@@ -23,3 +23,100 @@ now routes with ``-allow_congestion``, so that it always writes the map, and
 stops before repair when the map is not empty. No timing or
 overflow figure from global route exists yet, and detailed route, fill, GDS
 and the hand-off views were not run.
+
+Top global route: congestion at the east end of the strip
+=========================================================
+
+Reading the map
+---------------
+
+We routed the repaired clock tree database once more with
+``-allow_congestion`` and a bounded iteration count. The first try, with five
+extra iterations, showed why the stopped run never ended. Every time the
+iterations finish with overflow, the router drops the non-default rule of one
+clock net and starts them again::
+
+   [INFO GRT-0102] Start extra iteration 4/5
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_gateway.u_egress.g_queue\[2\].pointer_clk
+   [INFO GRT-0102] Start extra iteration 1/5
+
+The clock tree leaves such a rule on 124 nets, so the loop can run for hours.
+Of the eleven nets that it dropped in six minutes, nine were gateway clocks in
+the east block and two belonged to the register group beside stop 7, which
+already pointed at the east end. We stopped that try and routed a
+copy with the rules removed and three iterations, which took 37 s::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              685795        334215           48.73%             5 /  1 / 2409
+   M3              846796        102911           12.15%             1 /  6 / 829
+   M4              652811        312161           47.82%             5 /  1 / 3025
+   M5              626092         38055            6.08%             1 /  3 / 159
+   M6              445258        164944           37.04%             4 /  0 / 897
+   M7              443551          6323            1.43%             0 /  0 /  0
+   Total          3700303        958609           25.91%            16 / 11 / 7319
+
+We binned the congestion report by position (0.57 um cells). All of the
+overflow lies between x = 1,000 and 1,100 um. The east block itself has 32.
+The south strip from x = 1,030 um to the east block's west edge
+(1,073.8 um) has 3,056 of horizontal overflow, and the rest (3,248 horizontal
+and 906 vertical) is wire that the router pushed over stop 7, where the
+abstract leaves no capacity on M2 to M6, up to y = 45 um.
+
+Cause
+-----
+
+The strip under stop 7 is the one place that every bus from the east block to
+the stops must cross. Counted from the port widths, that is the return path
+(160), the eight stops' configuration responses, which are ORed only in the
+east block (8 x 33), the configuration request (46), the scan chains of stops
+0 to 6 and part of stop 7 (about 120), the MBIST command and the test controls,
+about 620 wires in all. The strip's horizontal capacity there is about 24
+tracks per routing cell after the 25% adjustment, or about 650 over its
+height. The placement then filled the same stretch with gateway logic.
+
+=================================  =========  =========  ===========
+Region (placed database)           Cells      Area um2   Utilization
+=================================  =========  =========  ===========
+east block (x >= 1,073.8 um)       10,922     1,540.4    30%
+strip, x = 1,000 to 1,073.8 um     3,158      449.2      42%
+=================================  =========  =========  ===========
+
+The strip cells there are 350 gateway registers, 73 hold buffers and about
+2,400 unnamed gates of the flattened top. Their local nets and pins take M2
+and part of M4 from the buses. The east block, at 30%, had room for them. The
+pin wall under the east block, the M7 via-stack bars over the stops and the
+power grid did not show in the map: M7 is 1.4% used, and the east block's
+492 pins left 32 of overflow.
+
+Fixes
+-----
+
+Two changes answered this. The floorplan now cuts the strip's rows from 6 um
+east of stop 7's ``clk`` pin (x = 1,015.1 um) to the east block, so no cell is
+placed there, and its M2 carries no rails. Global placement moves the gateway
+logic back into the east block. Stop 7's clock tap stays west of the cut. The
+middle of the cut lies about 29 um from the nearest row, which is beyond the
+legalizer's default reach, so every ``detailed_placement`` of the top now
+allows 40 um. Second, the route keeps the kit's 25% adjustment on M2 only.
+M4 and M6 get 10%, because the strip's buses run straight and need little pin
+access there, and the vertical layers 15%.
+
+Two tries failed on the way. A placement blockage over the same stretch made
+global placement take its area off every fence as well::
+
+   [INFO GPL-0033] ---- Initialize Nesterov Region: broadcast
+   [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+   [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+The first row cut, without the wider displacement, stopped in repair::
+
+   [INFO DPL-0035]  wire20186
+   [ERROR DPL-0036] Detailed placement failed.
+
+The new adjustments alone, routed on the old placement with ten iterations,
+cut the overflow from 7,319 to 1,505, and 1,297 of it stayed at x = 1,050 to
+1,100 um. The adjustments are not enough without the cut.
+
+The iteration count of the stage is now 10. With the congestion removed the
+NDR loop does not start, and with congestion left the stage stops within
+minutes and writes the map.

@@ -12,3 +12,6 @@ ring_place_scan64,hwq_ring,placement,-35.2,-35.2,27.7,,,93311,"as ring_place wit
 ring_cts_first,hwq_ring,clock tree and repair,-136.4,-623.4,10.0,,,93608,"slow and fast, placement parasitics, stop insertion delay 304 ps (estimate); 2259 hold buffers; scan_in[64] still on clk"
 ring_cts,hwq_ring,clock tree and repair,-10.8,-30.0,10.0,,,93597,"strip registers grouped by nearest tap; clock skew 186.5 ps; 2001 hold buffers; noc_in_data to gated u_gateway.in_data"
 ring_grt_stopped,hwq_ring,global route (stopped),,,,unresolved after 33 of 50 extra iterations,,,"M2-M7 signals, M4-M7 clocks, 25% adjustment; stopped after about 17 min without a congestion report; cause not yet read"
+stop_route,hwq_stop,final,-59.5,-1324.5,-0.2,0,0,4237,"detailed route clean after 9 iterations (42 min); extracted parasitics, slow and fast; misses are queue table count gate enables, and 415 ps slew against 320; 28,366 cells, utilization 58.8%, SLVT 9.2%"
+stop_eco_1,hwq_stop,ECO,1.3,0,,,,,"repair on extracted parasitics (11 slew buffers, 74 resized, 7 hold buffers, 205 nets to route); detailed route crashed after 21 min (checkConnectivity break on client_rd_queue[0], segmentation fault); not used"
+stop_signoff_1,hwq_stop,sign-off,-59.5,-1322,-0.2,,0,4237,"signoff on 6_final (before ECO): FAIL in slack, electrical (209 pins over 320 ps slew), ir (VDD 0.754%, VSS 1.435% against 0.75%), structure, crossings, record; clocks, drc, lvs, routing, equiv, gatesim pass; power 26.6 mW"

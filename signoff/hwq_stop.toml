@@ -1,10 +1,10 @@
 include = "signoff/hwq_stop.limits.toml"
 design = "designs/hwq_stop.json"
 
-# Placed database until the routed one exists
 [files]
 synth = "build/stop/1_synth.v"
-odb = "build/stop/3_3_place.odb"
+odb = "build/stop/6_final.odb"
+gds = "build/stop/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -70,3 +70,16 @@ output_pct = [0.0, 60.0]
 [[timing.port]]
 name = "stop_id*"
 input_ns = [0.0, 0.1]
+
+# Reset pin into its own two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.stage1"]
+reason = "rst_n is asynchronous at the pin and enters only the stop's reset synchronizer"
+
+# Configuration write data above the widest register field
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_wdata[22]", "cfg_req_wdata[23]", "cfg_req_wdata[24]", "cfg_req_wdata[25]", "cfg_req_wdata[26]", "cfg_req_wdata[27]", "cfg_req_wdata[28]", "cfg_req_wdata[29]", "cfg_req_wdata[30]"]
+reason = "no stop register has a field in bits 22 to 30; the bus carries the register port's full 32-bit word and bit 31 is the enable"

@@ -1,19 +1,37 @@
-# Early views of the placed stop for the top: abstract LEF and slow Liberty.
-# Parasitics are placement estimates and the clock is ideal, so the Liberty
-# is an estimate until the stop is routed.
+# Hand-off views of the routed stop at one corner (STOP_CORNER): Liberty
+# timing model and SPEF, and at the slow corner the abstract LEF and netlist
 
-source flow/stop/setup.tcl
+set stop_corners [list $::env(STOP_CORNER)]
+source flow/stop/corners.tcl
 source flow/common/constraints.tcl
 
 set build $::env(STOP_BUILD)
-read_db $build/3_3_place.odb
-source flow/stop/timing.tcl
-estimate_parasitics -placement
-
-# write_timing_model would count the port driver into every arc, which the
-# top then counts again, so the ports are driven ideally here
-set_drive 0 [all_inputs]
+set corner $::env(STOP_CORNER)
+read_db $build/6_final.odb
 
 file mkdir $build/views
-write_abstract_lef -bloat_occupied_layers $build/views/hwq_stop.lef
-write_timing_model -library_name hwq_stop_slow -cell_name hwq_stop $build/views/hwq_stop_slow.lib
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/views/hwq_stop_$corner.spef
+read_spef $build/views/hwq_stop_$corner.spef
+
+# The top counts its own driver on every input, so the ports are read
+# without one. write_timing_model would otherwise fold the driver's delay
+# into every arc.
+rename set_driving_cell ignored_set_driving_cell
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+source flow/stop/timing.tcl
+rename set_driving_cell {}
+rename ignored_set_driving_cell set_driving_cell
+
+write_timing_model -library_name hwq_stop_$corner -cell_name hwq_stop $build/views/hwq_stop_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/hwq_stop.lef
+  set physical TAPCELL_ASAP7_75t_L
+  foreach vt {L R SL} {
+    lappend physical FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  write_verilog -remove_cells $physical $build/views/hwq_stop.v
+}

@@ -1,0 +1,75 @@
+# Late timing fixes on the routed stop: repair with extracted parasitics at
+# the slow and fast corners, then route only the nets that changed
+
+set stop_corners {slow fast}
+source flow/stop/corners.tcl
+source flow/common/constraints.tcl
+
+set build $::env(STOP_BUILD)
+read_db $build/5_2_route.odb
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_eco.spef
+}
+set ::clock_tree_built 1
+source flow/stop/timing.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+report_worst_slack -max
+report_worst_slack -min
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Routed wires are longer than the global route's in the middle of the
+# band, where weak drivers then broke the 320 ps slew limit by up to 95 ps
+# and clock gate enables missed setup by up to 59 ps. Repair, with bist_mode
+# free for hold as in the earlier stages.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports bist_mode]
+set_false_path -from [get_ports bist_mode]
+repair_timing -hold -hold_margin 2
+unset_path_exceptions -from [get_ports bist_mode]
+set_case_analysis 0 [get_ports bist_mode]
+
+# Only new and resized cells may move while legalizing
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Wires of every net on a changed cell are routed again
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+puts "[llength $changed] cells changed, $rerouted nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+write_db $build/5_3_eco.odb
