@@ -8,30 +8,44 @@ with eight 128x64 SRAMs) sit in one row of a strip about 11:1, and the top
 the register port. The target is ASAP7 at 1.0 GHz at the slow corner (SS,
 0.63 V, 100 C).
 
-![Placed top: eight stops in a row, return path and east block](runs/hwq_ring.png)
+![The top after its clock tree: eight stops in a row, the south strip and the east block](runs/hwq_ring.png)
 
-**Status: not signed off.** The RTL, testbench, protocol models, constraints
-and both levels through placement have landed. Clock trees, routing, GDS and
-the full `signoff` runs are still open (see Open items).
+**Status: not signed off.** The RTL, testbench, protocol models and
+constraints have landed, the stop is routed to GDS with its views, and the top
+is through its clock tree. The stop's first full `signoff` run misses setup,
+slew and the static drop, which stand in `signoff/pending`; the top's global
+route has not converged yet, so the top has no GDS and no `signoff` run (see
+Open items).
 
 ## Targets and results
 
-| Target | Limit | Measured | Where it comes from |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, lowest stop, writes and reads per 100 cycles | at least 66.66 | 70.83 | bench run `test=workload` |
-| Write latency, handshake to the read that returns it | at most 20 | 15 | bench run `test=latency` |
-| Read latency | at most 4 | 4 | bench run `test=latency` |
-| MBIST, all 64 macros in parallel | under 4,000 cycles | 1,286 | bench run `test=mbist`; gate level on the synthesized top, `scripts/gate_mbist.sh` |
-| Stop cells (plan about 22,000) | size check 1.5 x 44,000 | 22,234 at synthesis | runs/sizing.rst |
-| Top flops (four chains of 700) | at most 2,800 | 2,779 | top synthesis |
-| Scan chains | at most 700 flops | stop 8 chains, top 695 | flow logs, `scripts/scan_shift.sh` |
-| Fabric aspect and channels | about 11:1, at most 12 um | 10.95:1, 4.05 um | top floorplan, `scripts/check_floorplan.tcl` |
-| Stop placed WNS, slow corner, ideal clocks | no worse than -50 ps | +63.5 ps at QUEUES = 32 | runs/stop_q32_place.rst |
-| SLVT share | at most 35% of cells | stop 10.6%, top 17.8% | placement and synthesis reports |
-| Functional SRAM setup slack | at least 50 ps | not measured on a routed design | `scripts/sram_slack.tcl` |
-| Static IR drop per rail | 3% in all, 0.75% stop, 2.25% top | not measured | signoff `ir` |
-| Setup and hold, every mode and corner | no negative slack | not run | signoff `slack`, `scripts/flat_timing.tcl` |
-| DRC and LVS | clean | not run | signoff `drc`, `lvs` |
+| Sustained rate, lowest stop, writes and reads per 100 cycles | at least 66.66 | 70.83 | bench `test=workload` |
+| Write latency, handshake to the read that returns it | at most 20 | 15 | bench `test=latency` |
+| Read latency | at most 4 | 4 | bench `test=latency` |
+| MBIST, all 64 macros in parallel | under 4,000 cycles | 1,286 | bench `test=mbist`; gate level with the synthesized top, `scripts/gate_mbist.sh` |
+| Coverage, both levels | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
+| Mutants, stop and top | 26 of 30, 14 of 20 | stop 26 and 20, top 27 and 18 | `signoff --only mutants` |
+| Stop cells (plan about 22,000) | size check 1.5 x 44,000 | 22,226 synthesized, 28,366 routed | runs/sizing.rst, runs/stop_route.rst |
+| Top flops (four chains of 700) | at most 2,800 | 2,782 | runs/ring_place.rst |
+| Scan chains | at most 700 flops | stop 8 x 601, top 696, 696, 696, 694 | runs/stop_q28_place.rst, runs/ring_place.rst |
+| Stop utilization | 53% | 54.6% placed, 58.8% routed | runs/stop_q28_place.rst, runs/stop_route.rst |
+| Fabric aspect and channels | about 11:1, at most 12 um | 10.95:1, 4.05 um | runs/ring_place.rst |
+| Stop setup, slow corner, extracted | no negative slack | -59.5 ps (pending) | runs/stop_route.rst, stop `signoff` |
+| Stop hold, fast corner, extracted | no negative slack | -0.2 ps (pending) | runs/stop_route.rst, stop `signoff` |
+| Stop clock-pin slew, port register skew | 60 ps, 50 ps | 47 ps, 45.7 ps | stop `signoff` |
+| Stop static IR drop | 0.75% | VDD 0.754%, VSS 1.435% (pending) | stop `signoff` |
+| Stop DRC, LVS, routing | clean | clean | stop `signoff` |
+| Stop gate-level bench, equivalence | pass | pass | stop `signoff` |
+| SLVT share | at most 35% of cells | stop 9.2% routed, top 17.8% synthesized | runs/stop_route.rst, top synthesis |
+| Top setup after clock tree, slow corner, estimated wires | no negative slack | -10.8 ps | runs/ring_cts.rst |
+| Top and flat timing, top IR drop, top DRC and LVS | as above | not run: no routed top | |
+| Functional SRAM setup slack | at least 50 ps | not yet run on the routed stop | `scripts/sram_slack.tcl` |
+
+The stop's sign-off figures come from its first full run on the routed
+database before ECO (runs/stop_route.rst); the top's are estimates with the
+stops as black boxes.
 
 ## Running it
 
@@ -42,11 +56,13 @@ The test command, run by CI on every landing:
 It runs the testbench and mutants through `signoff` at both levels, the stop's
 flow through global placement with its checks, the early sign-off runs of both
 levels and the four-state reset check, and ends with a line `N passed, N
-failed`. It takes about 20 minutes on 8 threads.
+failed`. It took 25 minutes on a loaded machine with 4 threads for signoff.
 
-Other targets: `make model` (Murphi protocol models, outside CI, installs
-Debian's `rumur`), `make stop-place` and `make ring-place` (each level through
-placement), `tb/run_bench.sh` (the bench alone, in Verilator).
+Other targets: `make signoff` (both levels to GDS, `signoff` at each and the
+project's own checks, hours, outside CI), `make model` (Murphi protocol
+models, outside CI, installs Debian's `rumur`), `make stop-final` and
+`make ring-cts` (each level as far as its flow goes now), `tb/run_bench.sh`
+(the bench alone, in Verilator).
 
 ## Tools
 
@@ -72,6 +88,13 @@ and, for the protocol models, rumur.
 
 ## Open items
 
-- Clock trees, routing, GDS and hand-off views of both levels, then `signoff`
-  in every mode at both levels and flat timing across them.
-- Coverage at 90% of lines and branches, and RTL freeze.
+- Stop: setup (-59.5 ps), slew (209 pins over 320 ps) and the static drop
+  (VSS 1.435% against 0.75%) are pending. The scripted ECO
+  (`flow/stop/eco.tcl`) met setup and hold before its incremental route
+  crashed, so it is not yet part of `make stop-final`.
+- Top: global route does not converge yet (runs/ring_groute.rst), so there is
+  no routed top, no top GDS or views, no top `signoff` run and no flat timing.
+- The project's own checks on the final netlists (`make signoff` runs them
+  through `scripts/own_checks.sh`) wait for both levels' sign-off outputs.
+- RTL freeze is not declared yet, because the back end may still ask for RTL
+  changes.
