@@ -12,8 +12,9 @@ the register port. The target is ASAP7 at 1.0 GHz at the slow corner (SS,
 
 **Status: not signed off.** The RTL, testbench, protocol models and
 constraints have landed, the stop is routed to GDS with its views, and the top
-is through its clock tree. The stop's first full `signoff` run misses setup,
-slew and the static drop, which stand in `signoff/pending`; the top's global
+is through its clock tree. The stop's full `signoff` run ends in SIGNOFF
+OPEN: 24 checks pass, and setup, slew and the static drop stand in
+`signoff/pending` with their figures; the top's global
 route has not converged yet, so the top has no GDS and no `signoff` run (see
 Open items).
 
@@ -43,9 +44,9 @@ Open items).
 | Top and flat timing, top IR drop, top DRC and LVS | as above | not run: no routed top | |
 | Functional SRAM setup slack | at least 50 ps | not yet run on the routed stop | `scripts/sram_slack.tcl` |
 
-The stop's sign-off figures come from its first full run on the routed
-database before ECO (runs/stop_route.rst); the top's are estimates with the
-stops as black boxes.
+The stop's sign-off figures come from its full run on the routed database
+before ECO, recorded in runs/signoff.csv (runs/stop_route.rst tells the run);
+the top's are estimates with the stops as black boxes.
 
 ## Running it
 
