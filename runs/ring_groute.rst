@@ -120,3 +120,82 @@ cut the overflow from 7,319 to 1,505, and 1,297 of it stayed at x = 1,050 to
 The iteration count of the stage is now 10. With the congestion removed the
 NDR loop does not start, and with congestion left the stage stops within
 minutes and writes the map.
+
+Stop timing view during the rerun
+---------------------------------
+
+Between the first map and the rerun, the stop's flow wrote a new final
+database and Liberty views, and the make file then read the stop's slow view
+instead of treating the stops as black boxes. The rerun from the floorplan
+with the cut rows therefore timed paths into the stops for the first time.
+Placement missed by 1,259.6 ps on the scan inputs, which reach the stops over
+about 1,100 um of unbuffered wire::
+
+   1  170.4   58.4   45.6  156.1 ^ input16804/Y (BUFx24_ASAP7_75t_SL)
+             5978.7 1981.2 2137.2 ^ u_stop0/scan_in[3] (hwq_stop)
+                            -1259.6   slack (VIOLATED)
+
+The clock tree took the stop's insertion delay from the view (208.7 ps
+instead of the estimated 304 ps), so the top's registers arrived about 200 ps
+late, and hold repair stopped at its buffer limit::
+
+   ring: mean register arrival 1055.7 ps against 857.8 ps for the stops' registers
+   [INFO RSZ-0032] Inserted 3962 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Neither has to do with the congestion. To compare with the earlier runs we
+reran from placement with the stops as black boxes (``RING_STOP_LIB`` set
+empty on the make command line).
+
+Result
+------
+
+The rerun from placement (``make ring-route RING_STOP_LIB=``) routed without
+overflow in five extra iterations and 26 s::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              689683        303840           44.06%             0 /  0 /  0
+   M4              733522        337408           46.00%             0 /  0 /  0
+   M6              586600        193328           32.96%             0 /  0 /  0
+   Total          4217234        978505           23.20%             0 /  0 /  0
+   ring: after global route, setup -116.8 ps, hold -0.2 ps
+   ring: after repair, setup wns -28.6 ps, tns -305.1 ps, hold -1.7 ps
+
+The incremental route after repair left no overflow either. The stage then
+stopped at its 20 ps gate, so detailed route was not started.
+
+=================================  ============  ============  ============
+Figure (slow and fast corners)     Before        Adjustments   Cut rows and
+                                                 only          adjustments
+=================================  ============  ============  ============
+overflow, total                    7,319         1,505         0
+overflow M2 / M4 / M6              2,409 /       742 / 486 /   0
+                                   3,025 / 897   213
+setup WNS after CTS repair (ps)    -10.8         -10.8         -108.6
+hold buffers from CTS repair       2,001         2,001         2,625
+setup WNS after global route (ps)  -191.4        -113.4        -116.8
+setup WNS after repair (ps)        not run       not run       -28.6
+hold WNS after repair (ps)         not run       not run       -1.7
+=================================  ============  ============  ============
+
+The first two columns share the old clock tree database and stop before
+repair. The new placement put more of the gateway in the east block, and the
+clock tree came out worse on it: the skew is 254.9 ps, 2,625 hold buffers were
+needed, and setup after the tree misses by 108.6 ps on ``noc_in_data`` into
+``u_gateway.in_data`` (the gated input register of the clock tree record).
+After global route and repair the worst setup path is
+``u_gateway.u_station.ring_out_flit`` (-28.6 ps), and hold misses by 1.7 ps on
+``noc_in_data[19]``. The core reset to ``u_return2.local_rst_n`` missed by
+167.1 ps at placement, against 35.2 ps before. Its route crosses the cut, where
+no repeater can stand, which is the likely reason, but we have not checked the
+repeater positions.
+
+Not checked
+-----------
+
+The congestion is solved only with the stops as black boxes. With the stop's
+Liberty view the flow does not reach global route yet (see above). The setup
+gate and the maximum slew (four pins up to 399 ps against 320 ps) are still
+missed, and detailed route, fill, GDS and the hand-off views were not run.
+About 1,730 cells moved west of the cut, to x = 950 to 1,015 um, which routes
+now but leaves little margin there.

@@ -15,3 +15,7 @@ ring_grt_stopped,hwq_ring,global route (stopped),,,,unresolved after 33 of 50 ex
 stop_route,hwq_stop,final,-59.5,-1324.5,-0.2,0,0,4237,"detailed route clean after 9 iterations (42 min); extracted parasitics, slow and fast; misses are queue table count gate enables, and 415 ps slew against 320; 28,366 cells, utilization 58.8%, SLVT 9.2%"
 stop_eco_1,hwq_stop,ECO,1.3,0,,,,,"repair on extracted parasitics (11 slew buffers, 74 resized, 7 hold buffers, 205 nets to route); detailed route crashed after 21 min (checkConnectivity break on client_rd_queue[0], segmentation fault); not used"
 stop_signoff_1,hwq_stop,sign-off,-59.5,-1322,-0.2,,0,4237,"signoff on 6_final (before ECO): FAIL in slack, electrical (209 pins over 320 ps slew), ir (VDD 0.754%, VSS 1.435% against 0.75%), structure, crossings, record; clocks, drc, lvs, routing, equiv, gatesim pass; power 26.6 mW"
+ring_grt_map,hwq_ring,global route (map),-191.4,,2.2,7319,,,"cts_repair.odb as before; NDRs removed and 3 extra iterations so that it finishes (37 s); before repair; all overflow at x = 1000 to 1100 um, strip under stop 7 and detours over it"
+ring_grt_adjust,hwq_ring,global route (map),-113.4,,-12.0,1505,,,"as ring_grt_map with adjustments M2 25%, M3 and M5 15%, M4, M6 and M7 10%, 10 iterations; 1297 of it still at x = 1050 to 1100 um"
+ring_place_cut_stoplib,hwq_ring,placement,-1259.6,-38448.7,28.5,,,,"strip rows cut from x = 1015.1 to 1073.8 um; stop Liberty view read for the first time; scan_in to u_stop0 unbuffered over about 1100 um; clock tree then 198 ps late on the top's registers and hold repair stopped (RSZ-0060)"
+ring_grt_cut,hwq_ring,global route and repair,-28.6,-305.1,-1.7,0,,93667,"stops as black boxes; strip rows cut from x = 1015.1 to 1073.8 um, adjustments M2 25%, M3 and M5 15%, M4, M6 and M7 10%; CTS repair -108.6 ps with 2625 hold buffers; stage stopped at the 20 ps gate, no detailed route"

@@ -162,7 +162,7 @@ global_connect
 
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets { $net getName }] " "] \
   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
-detailed_placement
+detailed_placement -max_displacement {40 30}
 
 # Balance
 # The stops' port budgets count from the mean clock arrival at their own registers, which lies the stop's
@@ -317,7 +317,7 @@ dict for {name root} $group_roots {
     [dict size $members] $before $mean $added]
 }
 global_connect
-detailed_placement
+detailed_placement -max_displacement {40 30}
 check_placement -verbose
 estimate_parasitics -placement
 

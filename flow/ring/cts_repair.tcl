@@ -27,7 +27,7 @@ repair_timing -hold -hold_margin 10
 unset_path_exceptions -from [get_ports {scan_en bist_mode}]
 set_case_analysis 0 [get_ports {scan_en bist_mode}]
 
-detailed_placement
+detailed_placement -max_displacement {40 30}
 check_placement -verbose
 estimate_parasitics -placement
 write_db $::env(RING_OUT)

@@ -74,6 +74,38 @@ for {set stop 0} {$stop < 8} {incr stop} {
   $inst setPlacementStatus FIRM
 }
 
+# Strip keep-out
+# Between stop 7's clk pin and the east block the south strip carries every bus that leaves the east block for
+# the stops, about 620 wires against about 650 horizontal tracks. The rows are cut back there, so the gateway's
+# logic stays in the east block and M2 has no rails or cell pins in the way. A placement blockage would do the
+# same, but global placement then takes its area off every fence as well and diverges in the broadcast fence.
+# Stop 7's clock tap stays west of the cut. The middle of the cut lies about 29 um from the nearest row, beyond
+# the legalizer's default reach, so every detailed_placement of the top allows 40 um.
+set stop7 [$block findInst u_stop7]
+set keepout_west [expr {[[[$stop7 findITerm clk] getBBox] xMax] + round(6.0 * $dbu)}]
+set keepout_east [expr {round(($die_width - $east_block) * $dbu)}]
+set strip_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > round($south_strip * $dbu) || [$box xMax] <= $keepout_west || [$box xMin] >= $keepout_east} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] row_x row_y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set west_sites [expr {($keepout_west - $row_x) / $site_width}]
+  set east_x [expr {$row_x + $site_width * int(ceil(($keepout_east - $row_x) / double($site_width)))}]
+  set east_sites [expr {([$box xMax] - $east_x) / $site_width}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $site_width
+  odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $site_width
+  incr strip_rows
+}
+puts [format "ring: %d strip rows cut from x = %.1f to %.1f um" $strip_rows [expr {$keepout_west / double($dbu)}] \
+  [expr {$keepout_east / double($dbu)}]]
+
 # Taps
 # A 2 um halo round each stop removes the rows from the channels, which carry only the ring wires
 tapcell -distance 25 \

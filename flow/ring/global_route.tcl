@@ -14,13 +14,23 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 # The top's signals take M2 to M7 and its clocks M4 to M7. The stops' abstracts block M1 to M6 over their whole
 # area apart from the pins, so over a stop only M7 is free.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# Layer adjustments
+# M2 keeps the kit's 25% for the rails and cell pins. M4 and M6 carry the strip's long buses in straight runs
+# and lose little to pin access, so they keep 10%, and the vertical layers 15% for the vias down to the cells.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
 
 # The route finishes even with overflow, so that its congestion map can be read, and the stage then stops
-# before any repair
+# before any repair. Each round that still ends with overflow drops the NDR of one clock net and starts the
+# extra iterations again, so the count is kept low to bound the run.
 pin_access
 file delete $reports/grt_congestion.rpt
-global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations 10 -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose
 if {[file exists $reports/grt_congestion.rpt] && [file size $reports/grt_congestion.rpt] > 0} {
   error "ring: global route leaves overflow, see $reports/grt_congestion.rpt"
 }
@@ -36,7 +46,7 @@ repair_timing -hold -hold_margin 5
 unset_path_exceptions -from [get_ports {scan_en bist_mode}]
 set_case_analysis 0 [get_ports {scan_en bist_mode}]
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {40 30}
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing

@@ -78,14 +78,14 @@ repair_design
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 read_sdc_strict $::env(RING_SDC)
-detailed_placement
+detailed_placement -max_displacement {40 30}
 stage_done "design repair"
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 # Timing repair can leave a slew behind it
 repair_design
-detailed_placement
+detailed_placement -max_displacement {40 30}
 check_placement -verbose
 stage_done "timing repair"
 
