@@ -12,11 +12,10 @@ the register port. The target is ASAP7 at 1.0 GHz at the slow corner (SS,
 
 **Status: not signed off.** The RTL, testbench, protocol models and
 constraints have landed, the stop is routed to GDS with its views, and the top
-is through its clock tree. The stop's full `signoff` run ends in SIGNOFF
+is through its clock tree and global route. The stop's full `signoff` run ends in SIGNOFF
 OPEN: 24 checks pass, and setup, slew and the static drop stand in
-`signoff/pending` with their figures; the top's global
-route has not converged yet, so the top has no GDS and no `signoff` run (see
-Open items).
+`signoff/pending` with their figures. The top is not
+routed yet, so it has no GDS and no `signoff` run (see Open items).
 
 ## Targets and results
 
@@ -40,7 +39,7 @@ Open items).
 | Stop DRC, LVS, routing | clean | clean | stop `signoff` |
 | Stop gate-level bench, equivalence | pass | pass | stop `signoff` |
 | SLVT share | at most 35% of cells | stop 9.2% routed, top 17.8% synthesized | runs/stop_route.rst, top synthesis |
-| Top setup after clock tree, slow corner, estimated wires | no negative slack | -10.8 ps | runs/ring_cts.rst |
+| Top setup and hold after global route and repair, stops as black boxes | no negative slack | -28.6 ps, -1.7 ps, no overflow | runs/ring_groute.rst |
 | Top and flat timing, top IR drop, top DRC and LVS | as above | not run: no routed top | |
 | Functional SRAM setup slack | at least 50 ps | not yet run on the routed stop | `scripts/sram_slack.tcl` |
 
@@ -93,8 +92,11 @@ and, for the protocol models, rumur.
   (VSS 1.435% against 0.75%) are pending. The scripted ECO
   (`flow/stop/eco.tcl`) met setup and hold before its incremental route
   crashed, so it is not yet part of `make stop-final`.
-- Top: global route does not converge yet (runs/ring_groute.rst), so there is
-  no routed top, no top GDS or views, no top `signoff` run and no flat timing.
+- Top: global route now finishes with no overflow, but setup misses by
+  28.6 ps with the stops as black boxes, so detailed route has not started
+  (runs/ring_groute.rst). With the stop's new Liberty view the top's repair
+  runs out of buffers on `scan_in` wires and on hold, so the top has no
+  routed database, GDS, views, `signoff` run or flat timing yet.
 - The project's own checks on the final netlists (`make signoff` runs them
   through `scripts/own_checks.sh`) wait for both levels' sign-off outputs.
 - RTL freeze is not declared yet, because the back end may still ask for RTL
