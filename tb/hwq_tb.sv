@@ -1152,7 +1152,7 @@ module hwq_tb;
 
   channel_t channels [$];
   bit random_traffic_on = 1'b0;
-  int helpers_running = 0;
+  int forks_running = 0;
   int reprogrammed = 0;
 
   function automatic void rebuild_choices();
@@ -1360,20 +1360,20 @@ module hwq_tb;
     noc_out_percent = 20 + random_below(80);
 
     random_traffic_on = 1'b1;
-    helpers_running = 2;
+    forks_running = 2;
     fork
       begin
         random_stalls();
-        helpers_running--;
+        forks_running--;
       end
       begin
         random_reprogramming();
-        helpers_running--;
+        forks_running--;
       end
     join_none
     wait_cycles(5000);
     random_traffic_on = 1'b0;
-    while (helpers_running != 0) begin
+    while (forks_running != 0) begin
       @(posedge clk);
     end
 
@@ -2692,16 +2692,16 @@ module hwq_tb;
     write_handle[7] = 0;
     wait_cycles(100);
     streamed = write_count[0] + write_count[7];
-    helpers_running = 1;
+    forks_running = 1;
     fork
       begin
         single_writes(1500);
-        helpers_running--;
+        forks_running--;
       end
     join_none
     wait_cycles(1500);
     streamed = write_count[0] + write_count[7] - streamed;
-    while (helpers_running != 0) begin
+    while (forks_running != 0) begin
       @(posedge clk);
     end
     write_mode[0] = WRITE_IDLE;
