@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked concrete cases through it. A second reading of the plan added
-cases DR-10 to DR-13. Each row gives the failing case, the fix now in the
-specification and the bench run or flow step that covers it. Bench runs are
-named by their plusargs (``test=directed`` and so on).
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it. A second reading of the plan
+added cases DR-10 to DR-13. Each row gives the failing case, the fix now in
+the specification and the bench run or flow step that covers it. Bench runs
+are named by their plusargs (``test=directed`` and so on).
 
 .. list-table::
    :header-rows: 1
