@@ -56,7 +56,7 @@ The test command, run by CI on every landing:
 It runs the testbench and mutants through `signoff` at both levels, the stop's
 flow through global placement with its checks, the early sign-off runs of both
 levels and the four-state reset check, and ends with a line `N passed, N
-failed`. It took 25 minutes on a loaded machine with 4 threads for signoff.
+failed`. A clean checkout took 14 minutes on this machine with nothing else running.
 
 Other targets: `make signoff` (both levels to GDS, `signoff` at each and the
 project's own checks, hours, outside CI), `make model` (Murphi protocol
