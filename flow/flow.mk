@@ -28,7 +28,8 @@ STOP_PLACED_ODB := $(STOP_BUILD)/3_3_place.odb
 STOP_FINAL_ODB := $(STOP_BUILD)/6_final.odb
 STOP_FINAL_GDS := $(STOP_BUILD)/6_final.gds
 STOP_VIEWS := $(STOP_BUILD)/views/hwq_stop.lef $(STOP_BUILD)/views/hwq_stop.v \
-              $(foreach corner,$(STOP_VIEW_CORNERS),$(STOP_BUILD)/views/hwq_stop_$(corner).lib $(STOP_BUILD)/views/hwq_stop_$(corner).spef)
+              $(foreach corner,$(STOP_VIEW_CORNERS),$(STOP_BUILD)/views/hwq_stop_$(corner).lib \
+                $(STOP_BUILD)/views/hwq_stop_$(corner).spef $(STOP_BUILD)/views/hwq_stop_$(corner).latency)
 
 # The top's placed database, judged by check_floorplan once it exists
 STOP_TOP_ODB = $(or $(RING_PLACE_ODB),build/ring/place.odb)
@@ -83,7 +84,7 @@ $(eval $(call stop_stamp,global_route,$(STOP_BUILD)/4_2_cts_repair.odb flow/stop
   $(STOP_TIMING) $(STOP_CORNERS)))
 $(eval $(call stop_stamp,detail_route,$(STOP_BUILD)/5_1_grt.odb flow/stop/detail_route.tcl $(STOP_SETUP)))
 $(eval $(call stop_stamp,eco,$(STOP_BUILD)/5_2_route.odb flow/stop/eco.tcl $(STOP_TIMING) $(STOP_CORNERS)))
-$(eval $(call stop_stamp,final,$(STOP_BUILD)/5_2_route.odb flow/stop/final.tcl flow/common/report.tcl \
+$(eval $(call stop_stamp,final,$(STOP_BUILD)/5_3_eco.odb flow/stop/final.tcl flow/common/report.tcl \
   $(STOP_TIMING) $(STOP_CORNERS)))
 $(eval $(call stop_stamp,gds,$(STOP_BUILD)/6_final.def))
 $(eval $(call stop_stamp,views,$(STOP_FINAL_ODB) flow/stop/views.tcl $(STOP_TIMING) $(STOP_CORNERS),$(STOP_VIEW_CORNERS)))
@@ -143,9 +144,8 @@ $(STOP_BUILD)/5_1_grt.odb: $(STOP_BUILD)/stamps/global_route
 $(STOP_BUILD)/5_2_route.odb: $(STOP_BUILD)/stamps/detail_route
 	$(call stop_run,detail_route,flow/stop/detail_route.tcl)
 
-# Late repair on the routed database with extracted parasitics. Its first
-# run crashed in detailed routing, so the final stage still reads the
-# routed database.
+# Late repair on the routed database with extracted parasitics; the final
+# stage reads its result
 $(STOP_BUILD)/5_3_eco.odb: $(STOP_BUILD)/stamps/eco
 	$(call stop_run,eco,flow/stop/eco.tcl)
 

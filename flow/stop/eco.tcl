@@ -1,5 +1,7 @@
 # Late timing fixes on the routed stop: repair with extracted parasitics at
-# the slow and fast corners, then route only the nets that changed
+# the slow and fast corners. Without a change the routed database passes
+# through as it is; with one, the signal wires are routed again along the
+# updated guides.
 
 set stop_corners {slow fast}
 source flow/stop/corners.tcl
@@ -32,21 +34,30 @@ foreach inst [$block getInsts] {
 # and clock gate enables missed setup by up to 59 ps. Repair, with bist_mode
 # free for hold as in the earlier stages.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 5
 unset_case_analysis [get_ports bist_mode]
 set_false_path -from [get_ports bist_mode]
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin 6
 unset_path_exceptions -from [get_ports bist_mode]
 set_case_analysis 0 [get_ports bist_mode]
 
 # Only new and resized cells may move while legalizing
-set changed {}
+set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set changed $name 1
+  }
+}
+puts "[dict size $changed] cells changed"
+if {[dict size $changed] == 0} {
+  global_route -end_incremental
+  write_db $build/5_3_eco.odb
+  return
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -56,20 +67,21 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+global_route -end_incremental
 
-# Wires of every net on a changed cell are routed again
+# The first ECO destroyed only the wires of changed cells' nets, and its
+# incremental detailed route crashed on an untouched port net
+# ("checkConnectivity break, net client_rd_queue[0]", then a segmentation
+# fault; runs/stop_route.rst). Every signal wire is routed again instead,
+# along the guides that the incremental global route has just updated.
 set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-puts "[llength $changed] cells changed, $rerouted nets to route again"
-global_route -end_incremental
+puts "$rerouted nets to route again"
 detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 write_db $build/5_3_eco.odb

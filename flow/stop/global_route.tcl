@@ -57,15 +57,21 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on routed estimates, then legalize and route the moved nets again
-repair_design
-repair_timing -setup -repair_tns 100
+# Repair on routed estimates, then legalize and route the moved nets again.
+# The detailed routes in the middle of the band came out longer than these
+# estimates: setup went from -7.8 ps here to -59.5 ps routed, and slews from
+# under the limit to 415 ps (runs/stop_route.rst). Repair here keeps that
+# much in hand.
+repair_design -slew_margin 25 -cap_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 50
 # Hold repair covers the MBIST mode too, where the bist port registers
 # missed by up to 44 ps at the fast corner. bist_mode is let free for it,
 # and paths from the pin itself are cut, since it is static in every mode.
+# The margin allows for flat timing, where hold inside a block reads a few
+# picoseconds worse than in the block alone.
 unset_case_analysis [get_ports bist_mode]
 set_false_path -from [get_ports bist_mode]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 unset_path_exceptions -from [get_ports bist_mode]
 set_case_analysis 0 [get_ports bist_mode]
 global_route -start_incremental

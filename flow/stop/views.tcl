@@ -27,6 +27,16 @@ rename ignored_set_driving_cell set_driving_cell
 
 write_timing_model -library_name hwq_stop_$corner -cell_name hwq_stop $build/views/hwq_stop_$corner.lib
 
+# The stop's port budgets count from the mean clock arrival at its registers.
+# The Liberty view gives only the earliest and latest clock tree paths, and
+# the earliest is a register file's clock, which the clock plan takes about
+# 80 ps ahead of the registers. The top balances its own registers to this
+# mean instead.
+set stream [open $build/views/hwq_stop_$corner.latency w]
+puts $stream "# Mean clock arrival (ps) at the stop's registers behind its clk pin, at the $corner corner; written by flow/stop/views.tcl"
+puts $stream [format "clk %.1f" [mean_clock_arrival clk]]
+close $stream
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/hwq_stop.lef
   set physical TAPCELL_ASAP7_75t_L
