@@ -24,7 +24,7 @@ RING_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 RING_STOP_LEF ?= build/stop/views/hwq_stop.lef
 RING_STOP_LIB ?= $(shell test build/stop/views/hwq_stop_slow.lib -nt build/stop/6_final.odb 2>/dev/null && \
                    echo build/stop/views/hwq_stop_slow.lib)
-RING_STOP_GDS ?= $(firstword $(wildcard build/stop/final/hwq_stop.gds build/stop/6_final.gds))
+RING_STOP_GDS ?= $(wildcard build/stop/6_final.gds)
 
 # The stop's mean register clock arrival behind its clk pin at the slow corner (ps), from the stop's clock tree
 # stage. The top's tree takes it from the stop's Liberty view instead when one is read.
@@ -43,23 +43,25 @@ RING_FINAL := $(RING_BUILD)/final
 
 # Placement is timed in the functional mode
 RING_SDC := flow/sdc/hwq_ring_func.sdc flow/sdc/hwq_ring_ports.sdc
-RING_TCL_COMMON := flow/ring/kit.tcl $(RING_SDC) $(RING_STOP_LIB)
+RING_TCL_COMMON := flow/ring/kit.tcl flow/ring/latency.tcl $(RING_SDC) $(RING_STOP_LIB) \
+                   $(subst _slow.lib,_slow.latency,$(RING_STOP_LIB))
 RING_PLACE_TCL := flow/ring/place.tcl flow/ring/fanout.tcl flow/common/ring_scan.tcl flow/common/scan.tcl \
                   flow/common/netlist.tcl flow/common/constraints.tcl
 
 RING_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
            RING_SDC="$(RING_SDC)" \
-           RING_STOP_LIB="$(RING_STOP_LIB)"
-RING_LATE_ENV = $(RING_ENV) RING_STOP_LATENCY=$(RING_STOP_LATENCY) RING_REPORTS=$(RING_BUILD)/reports
+           RING_STOP_LIB="$(RING_STOP_LIB)" \
+           RING_STOP_LATENCY=$(RING_STOP_LATENCY)
+RING_LATE_ENV = $(RING_ENV) RING_REPORTS=$(RING_BUILD)/reports
 
 # The stages after placement time both corners, and the stop's fast view sits beside its slow one
-RING_CORNER_TCL := flow/ring/corners.tcl flow/common/constraints.tcl $(RING_SDC) $(RING_STOP_LIB) \
-                   $(subst _slow.lib,_fast.lib,$(RING_STOP_LIB))
+RING_CORNER_TCL := flow/ring/corners.tcl flow/ring/latency.tcl flow/common/constraints.tcl $(RING_SDC) $(RING_STOP_LIB) \
+                   $(subst _slow.lib,_fast.lib,$(RING_STOP_LIB)) $(subst _slow.lib,_slow.latency,$(RING_STOP_LIB))
 
 .PHONY: ring-synth ring-floorplan ring-pdn ring-place ring-cts ring-route ring-final ring-gds ring-views ring-signoff ring-clean
 
 ring-synth:
-	@$(RING_STAGE) $(RING_BUILD)/synth.hash $(RING_BUILD)/logs/synth.log $(RING_RTL) flow/ring/config.mk flow/ring/keep.tcl flow/ring/synth.sh flow/sdc/hwq_ring_func.sdc -- \
+	@$(RING_STAGE) $(RING_BUILD)/synth.hash $(RING_BUILD)/logs/synth.log $(RING_RTL) flow/ring/config.mk flow/ring/synth.sh flow/sdc/hwq_ring_func.sdc -- \
 	  env FLOW_HOME=$(FLOW_HOME) RING_THREADS=$(RING_THREADS) RING_RTL="$(abspath $(RING_RTL))" \
 	  RING_DONT_USE="$(RING_DONT_USE)" flow/ring/synth.sh
 

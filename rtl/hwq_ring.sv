@@ -421,26 +421,32 @@ module hwq_ring (
     .cfg_rsp_rdata (gateway_rsp_rdata)
   );
 
-  // Return path along the south strip, east to west
+  // Return path along the south strip, east to west. Each stage's reset copy
+  // feeds the next stage's.
+  logic [RETURN_STAGES-2:0] return_rst_n;
+
   hwq_return_stage u_return0 (
-    .clk      (clk),
-    .rst_n    (core_rst_n),
-    .flit_in  (gateway_flit),
-    .flit_out (return_flit[0])
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .rst_out_n (return_rst_n[0]),
+    .flit_in   (gateway_flit),
+    .flit_out  (return_flit[0])
   );
 
   hwq_return_stage u_return1 (
-    .clk      (clk),
-    .rst_n    (core_rst_n),
-    .flit_in  (return_flit[0]),
-    .flit_out (return_flit[1])
+    .clk       (clk),
+    .rst_n     (return_rst_n[0]),
+    .rst_out_n (return_rst_n[1]),
+    .flit_in   (return_flit[0]),
+    .flit_out  (return_flit[1])
   );
 
   hwq_return_stage u_return2 (
-    .clk      (clk),
-    .rst_n    (core_rst_n),
-    .flit_in  (return_flit[1]),
-    .flit_out (return_flit[2])
+    .clk       (clk),
+    .rst_n     (return_rst_n[1]),
+    .rst_out_n (),
+    .flit_in   (return_flit[1]),
+    .flit_out  (return_flit[2])
   );
 
   // Register port

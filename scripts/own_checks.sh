@@ -52,6 +52,8 @@ done
 
 # Scan chains and MBIST on the final netlists, and the four-state reset check
 step scripts/scan_shift.sh "$stop/layout/final.v" "$ring/layout/final.v"
+# The structure behind the top's false paths through the stops' scan_in pins
+step python3 scripts/scan_paths.py hwq_stop "$stop/layout/final.v"
 step scripts/gate_mbist.sh "$ring/layout/final.v" "$stop/layout/final.v"
 step bash tests/xcheck/run.sh
 step make --no-print-directory stop-check

@@ -23,9 +23,6 @@ export SYNTH_BLACKBOXES = hwq_stop
 # stop's RTL elaborates
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-# Keep attributes, set on the elaborated design
-export SYNTH_CANONICALIZE_TCL = $(HWQ_ROOT)/flow/ring/keep.tcl
-
 # Only the clock period is taken from the SDC
 export SDC_FILE = $(HWQ_ROOT)/flow/sdc/hwq_ring_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000

@@ -34,3 +34,8 @@ set_case_analysis 0 [get_ports scan_mode]
 # shift. A tester pin at the boundary takes a tenth of the period.
 set_case_analysis 0 [get_ports scan_en]
 set scan_port_delay 100
+# The case above does not reach into the stops, whose timing views keep their scan arcs for shift mode. Inside a
+# stop each scan_in pin reaches only scan inputs of flops whose scan enable is the stop's scan_en pin, through
+# buffers alone (scripts/scan_paths.py proves it on the stop's final netlist), so with scan_en at 0 no path
+# through these pins is sensitized.
+set_false_path -through [get_pins {u_stop*/scan_in[*]}]

@@ -7,6 +7,10 @@ set_load 10 [get_ports {noc_in_ready noc_out_valid noc_out_queue noc_out_data}]
 set_load 4 [get_ports {reg_ack reg_rdata}]
 set_load 4 [get_ports scan_out]
 
+# Slew limit: the kit's cells carry 320 ps, the stops' timing views none. Without a limit on the stops' input
+# pins, placement left the 1,100 um scan wire to stop 0 unbuffered (5,979 ps at the pin).
+set_max_transition 320 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -57,6 +61,16 @@ set_input_delay {*}$ctl_outside -max $scan_port_delay $ctl_scan_input
 set_input_delay {*}$ctl_outside -min 0 $ctl_scan_input
 set_output_delay {*}$clk_outside -max $scan_port_delay [get_ports scan_out]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out]
+
+# Configuration requests
+# The bus's address, write bit and write data registers load with the broadcast and hold until the next request,
+# while each stop's select passes a second register on its way along the strip. A stop therefore captures them two
+# cycles after they leave, and the bench asserts that they are unchanged in the cycle before every select. The
+# exception passes through the stops' pins, so that it holds with the stops' timing views and in flat timing alike.
+set cfg_request_pins [get_pins {u_stop*/cfg_req_addr[*] u_stop*/cfg_req_wdata[*] u_stop*/cfg_req_write}]
+set_multicycle_path 2 -setup -through $cfg_request_pins
+# Hold stays on the launch edge
+set_multicycle_path 1 -hold -through $cfg_request_pins
 
 # Resets
 # rst_n is asynchronous at the pin and enters a reset synchronizer in the top and in every stop. One clk

@@ -1,8 +1,13 @@
 // Configuration bus. One register stage broadcasts each access along the
-// south strip with a one-hot stop select, and one register at the east end
-// collects the ORed answers. Stops answer two cycles after their request and
-// drive zeros otherwise. The gateway, the control registers and the unused
-// targets answer in the request cycle.
+// south strip with a one-hot stop select, and one register in the middle of
+// the strip collects the ORed answers. Each stop's select passes a second
+// register on its way along the strip, so a stop sees its request one cycle
+// after the broadcast, while the address, write bit and write data, which
+// hold from the broadcast to the next request, reach it in two cycles (a
+// multicycle path of two in the constraints, checked by the assertion at the
+// end). Stops answer
+// two cycles after their select and drive zeros otherwise. The gateway, the
+// control registers and the unused targets answer in the request cycle.
 module hwq_cfg_bus
   import hwq_pkg::*;
 (
@@ -38,17 +43,29 @@ module hwq_cfg_bus
 
   assign target = 16'(request) << request_addr[15:12];
 
+  logic [STOPS-1:0] stop_select;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stop_req_valid <= '0;
+      stop_select <= '0;
       gateway_req_valid <= 1'b0;
       control_req_valid <= 1'b0;
       unused_req_valid <= 1'b0;
     end else begin
-      stop_req_valid <= target[STOPS-1:0];
+      stop_select <= target[STOPS-1:0];
       gateway_req_valid <= target[TARGET_GATEWAY];
       control_req_valid <= target[TARGET_CONTROL];
       unused_req_valid <= |target[15:TARGET_CONTROL+1];
+    end
+  end
+
+  // Second stage of the stop selects. Placement puts each register on the
+  // way to its stop: from the east end, stop 0 is about a millimetre away.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_req_valid <= '0;
+    end else begin
+      stop_req_valid <= stop_select;
     end
   end
 
@@ -63,17 +80,44 @@ module hwq_cfg_bus
   end
 
   // Answers
+  // The stops' answers are ORed in two chains that meet in the middle of the
+  // strip, one from stop 0 at the west end and one from the last stop at the
+  // east end, where the answer register stands (a fence of the floorplan).
+  // Each OR stands beside its stop's pins, so no answer crosses more than
+  // half the strip. The chains' nets are kept: left to itself, synthesis
+  // balanced the eight answers into OR4 and OR5 trees that mixed stops from
+  // both ends, and a placed answer crossed the strip twice.
+  localparam int HALF = STOPS / 2;
+
+  (* keep *) logic [STOPS-1:0]       stop_chain_valid;
+  (* keep *) logic [STOPS-1:0][31:0] stop_chain_rdata;
   logic        answer_valid;
   logic [31:0] answer_rdata;
 
-  always_comb begin
-    answer_valid = gateway_req_valid | control_req_valid | unused_req_valid;
-    answer_rdata = gateway_rsp_rdata | control_rsp_rdata;
-    for (int s = 0; s < STOPS; s++) begin
-      answer_valid = answer_valid | stop_rsp_valid[s];
-      answer_rdata = answer_rdata | stop_rsp_rdata[s];
-    end
+  assign stop_chain_valid[0] = stop_rsp_valid[0];
+  assign stop_chain_rdata[0] = stop_rsp_rdata[0];
+  for (genvar s = 1; s < HALF; s++) begin : g_west_chain
+    assign stop_chain_valid[s] = stop_chain_valid[s-1] | stop_rsp_valid[s];
+    assign stop_chain_rdata[s] = stop_chain_rdata[s-1] | stop_rsp_rdata[s];
   end
+  assign stop_chain_valid[STOPS-1] = stop_rsp_valid[STOPS-1];
+  assign stop_chain_rdata[STOPS-1] = stop_rsp_rdata[STOPS-1];
+  for (genvar s = HALF; s < STOPS - 1; s++) begin : g_east_chain
+    assign stop_chain_valid[s] = stop_chain_valid[s+1] | stop_rsp_valid[s];
+    assign stop_chain_rdata[s] = stop_chain_rdata[s+1] | stop_rsp_rdata[s];
+  end
+
+  // The answers of the targets in the east block are ORed there, on kept
+  // nets, so that the answer register's input logic takes one bus from the
+  // east block and not the gateway's own read multiplexers.
+  (* keep *) logic        east_answer_valid;
+  (* keep *) logic [31:0] east_answer_rdata;
+
+  assign east_answer_valid = gateway_req_valid | control_req_valid | unused_req_valid;
+  assign east_answer_rdata = gateway_rsp_rdata | control_rsp_rdata;
+
+  assign answer_valid = stop_chain_valid[HALF-1] | stop_chain_valid[HALF] | east_answer_valid;
+  assign answer_rdata = stop_chain_rdata[HALF-1] | stop_chain_rdata[HALF] | east_answer_rdata;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,5 +143,13 @@ module hwq_cfg_bus
 
   assign req_wdata = data;
   assign response_rdata = data;
+
+  // The constraints give the address, write bit and write data two cycles to
+  // the stops, so at every edge where a stop's select is high they must have
+  // kept the value of the edge before. Synthesis ignores the assertion, and
+  // the bench runs it at both levels.
+  a_request_held : assert property (@(posedge clk) disable iff (!rst_n)
+      (stop_req_valid != '0) |-> $stable({req_write, req_addr, data}))
+    else $error("configuration request changed in the cycle before a stop's select");
 
 endmodule

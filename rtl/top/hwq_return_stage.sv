@@ -1,13 +1,15 @@
 // One register of the return path along the south strip. The stage keeps a
-// local copy of the core reset, one cycle late, because the reset net would
-// otherwise cross a millimetre of the strip in one cycle. The ring is idle for
-// far longer than that cycle after every reset, since all queues and handles
-// reset disabled.
+// local copy of the reset, one cycle after its input, and passes that copy on
+// to the next stage, so no reset wire spans more than one stage's leg of the
+// strip in a cycle: the first stage takes the core reset, and the last one
+// clears three cycles after it. The ring is idle for far longer than that
+// after every reset, since all queues and handles reset disabled.
 module hwq_return_stage
   import hwq_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  output logic                 rst_out_n,
   input  logic [FLIT_BITS-1:0] flit_in,
   output logic [FLIT_BITS-1:0] flit_out
 );
@@ -17,6 +19,8 @@ module hwq_return_stage
   always_ff @(posedge clk) begin
     local_rst_n <= rst_n;
   end
+
+  assign rst_out_n = local_rst_n;
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
