@@ -14,7 +14,7 @@ model = ["tb/fakeregfile_128x64.sv"]
 [[macro]]
 name = "hwq_stop"
 lef = "build/stop/views/hwq_stop.lef"
-gds = "build/stop/final/hwq_stop.gds"
+gds = "build/stop/6_final.gds"
 lib = { slow = "build/stop/views/hwq_stop_slow.lib", fast = "build/stop/views/hwq_stop_fast.lib", typical = "build/stop/views/hwq_stop_typical.lib" }
 
 [[mode]]

@@ -172,23 +172,8 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(RING_SDC)
 estimate_parasitics -placement
 
-if {[info exists ::env(RING_STOP_LIB)] && $::env(RING_STOP_LIB) ne ""} {
-  # The view gives the stop's insertion delay as min and max clock tree paths, and the budgets take the middle
-  set stream [open $::env(RING_STOP_LIB)]
-  set text [read $stream]
-  close $stream
-  set sum 0.0
-  foreach side {min max} {
-    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path\s*;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      error "ring: $::env(RING_STOP_LIB) gives no ${side}_clock_tree_path on clk"
-    }
-    set sum [expr {$sum + $value}]
-  }
-  set stop_latency [expr {$sum / 2}]
-} else {
-  set stop_latency $::env(RING_STOP_LATENCY)
-}
+source [file join [file dirname [info script]] latency.tcl]
+set stop_latency [ring_stop_latency]
 
 proc slow_arrival {pin} {
   sta::worst_slack_cmd max
@@ -244,67 +229,35 @@ proc group_mean {members} {
   return [expr {1e12 * $sum / $count}]
 }
 
-# A group whose own tree is deeper than the stop's moves up the trunk, to the net that leaves it nearest the
-# target. Wire counts at about 0.45 ps/um, as on the trunk.
-set trunk_arrivals {}
-foreach net [$block getNets] {
-  if {[string match clktrunk_* [$net getName]]} {
-    set driver [$net getFirstOutput]
-    dict set trunk_arrivals [$net getName] [list [slow_arrival [get_pins [[$driver getInst] getName]/Y]] [iterm_x $driver]]
-  }
-}
-
+# Delay buffers ahead of an input pin of the tree, until the registers below it arrive at the target on average.
+# The chain stands beside the pin's cell, so each delay buffer drives a short wire. Returns the mean before and
+# after, and the number of buffers.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-dict for {name root} $group_roots {
-  set members [register_clocks [[$root findITerm Y] getNet]]
-  if {[dict size $members] == 0} {
-    continue
-  }
+proc delay_to {input members target prefix} {
+  global delay_master
+  set block [ord::get_db_block]
   set mean [group_mean $members]
-  set hang [[$root findITerm A] getNet]
-  set own [expr {$mean - [lindex [dict get $trunk_arrivals [$hang getName]] 0]}]
-  if {$mean > $target + 10.0} {
-    set wanted [expr {$target - $own}]
-    set root_x [iterm_x [$root findITerm A]]
-    set best ""
-    dict for {net_name entry} $trunk_arrivals {
-      lassign $entry arrival driver_x
-      set cost [expr {$wanted - $arrival - 0.45 * abs($driver_x - $root_x)}]
-      if {$cost >= 0 && ($best eq "" || $cost < [lindex $best 0])} {
-        set best [list $cost $net_name]
-      }
-    }
-    if {$best ne ""} {
-      [$root findITerm A] disconnect
-      [$root findITerm A] connect [$block findNet [lindex $best 1]]
-      estimate_parasitics -placement
-      puts [format "ring: group %s, own tree %.1f ps, moved up to %s" $name $own [lindex $best 1]]
-      set mean [group_mean $members]
-    }
-  }
   set before $mean
   set added 0
   set step 0.0
+  set location [[$input getInst] getLocation]
   while {1} {
     set gap [expr {$target - $mean}]
     if {$gap < 0.6 * $step || ($step == 0.0 && $gap < 10.0)} {
       break
     }
     set count [expr {$step == 0.0 ? 1 : max(1, int(floor($gap / $step - 0.4)))}]
-    set root_input [$root findITerm A]
-    set feed [$root_input getNet]
-    # The chain stands beside the group's root, so each delay buffer drives a short wire
-    set root_location [$root getLocation]
+    set feed [$input getNet]
     for {set index 0} {$index < $count} {incr index} {
-      set delay_name clkdelay_${name}_$added
-      $root_input disconnect
+      set delay_name ${prefix}_$added
+      $input disconnect
       set delay [odb::dbInst_create $block $delay_master $delay_name]
       [$delay findITerm A] connect $feed
       set feed [odb::dbNet_create $block $delay_name]
       $feed setSigType CLOCK
       [$delay findITerm Y] connect $feed
-      $root_input connect $feed
-      $delay setLocation {*}$root_location
+      $input connect $feed
+      $delay setLocation {*}$location
       $delay setPlacementStatus PLACED
       incr added
     }
@@ -313,6 +266,137 @@ dict for {name root} $group_roots {
     set step [expr {($after - $before) / $added}]
     set mean $after
   }
+  return [list $before $mean $added]
+}
+
+# Branches inside a group
+# The builder makes one subtree for a group's plain registers and another through its clock gates, and does not
+# balance them: in the east group the gated registers came 142 ps after the plain ones at the fast corner, and
+# hold repair on the scan chains between them ran out of buffers (RSZ-0060 at 3,935). Every branch at the
+# group's root, and every branch at a net that feeds clock gates, gets delay buffers up to the latest branch.
+proc balance_branches {net label} {
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set members [register_clocks [$output getNet]]
+    if {[dict size $members] > 0} {
+      lappend branches [list $iterm $members [group_mean $members]]
+    }
+  }
+  if {[llength $branches] < 2} {
+    return
+  }
+  set latest [tcl::mathfunc::max {*}[lmap branch $branches { lindex $branch 2 }]]
+  set index 0
+  foreach branch $branches {
+    lassign $branch iterm members mean
+    if {$mean < $latest - 10.0} {
+      lassign [delay_to $iterm $members $latest clkbalance_${label}_$index] before after added
+      puts [format "ring: %s branch %s, %d registers from %.1f to %.1f ps with %d delay buffers" $label \
+        [[$iterm getInst] getName] [dict size $members] $before $after $added]
+    }
+    incr index
+  }
+}
+
+dict for {name root} $group_roots {
+  set root_net [[$root findITerm Y] getNet]
+  balance_branches $root_net $name
+  # Nets of the group's tree that feed clock gates
+  set pending [list $root_net]
+  set gate_nets {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set feeds_gate 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        set feeds_gate 1
+      } elseif {[string match BUF* $master]} {
+        # The builder's dummy loads are buffers without an output net
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    if {$feeds_gate && $net ne $root_net} {
+      lappend gate_nets $net
+    }
+  }
+  set index 0
+  foreach net $gate_nets {
+    balance_branches $net ${name}_gates$index
+    incr index
+  }
+}
+
+# A group whose own tree is deeper than the stop's moves up the trunk, to the nearest trunk net that brings it
+# within 10 ps of the target, measured. A far net would leave the group on a long unbuffered wire whose delay
+# does not scale with the cells' between corners: hung 414 um from its net, the east group arrived with the
+# others at the slow corner and 90 ps after them at the fast one, and hold repair ran out of buffers.
+set trunk_arrivals {}
+foreach net [$block getNets] {
+  if {[string match clktrunk_* [$net getName]]} {
+    set driver [$net getFirstOutput]
+    dict set trunk_arrivals [$net getName] [list [slow_arrival [get_pins [[$driver getInst] getName]/Y]] [iterm_x $driver]]
+    puts [format "ring: trunk net %s at %.1f ps, x = %.0f um" [$net getName] {*}[dict get $trunk_arrivals [$net getName]]]
+  }
+}
+
+dict for {name root} $group_roots {
+  set members [register_clocks [[$root findITerm Y] getNet]]
+  if {[dict size $members] == 0} {
+    continue
+  }
+  set mean [group_mean $members]
+  set hang [[$root findITerm A] getNet]
+  if {$mean > $target + 10.0} {
+    set root_x [iterm_x [$root findITerm A]]
+    set ranked {}
+    dict for {net_name entry} $trunk_arrivals {
+      lassign $entry arrival driver_x
+      if {$net_name ne [$hang getName] && $arrival < [lindex [dict get $trunk_arrivals [$hang getName]] 0]} {
+        lappend ranked [list [expr {abs($driver_x - $root_x)}] $net_name]
+      }
+    }
+    set best [list $mean [$hang getName]]
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 5] {
+      set net_name [lindex $entry 1]
+      [$root findITerm A] disconnect
+      [$root findITerm A] connect [$block findNet $net_name]
+      estimate_parasitics -placement
+      set tried [group_mean $members]
+      puts [format "ring: group %s on %s, %.0f um away: %.1f ps" $name $net_name [lindex $entry 0] $tried]
+      if {$tried <= $target + 10.0} {
+        set best [list $tried $net_name]
+        break
+      }
+      if {$tried < [lindex $best 0]} {
+        set best [list $tried $net_name]
+      }
+    }
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect [$block findNet [lindex $best 1]]
+    estimate_parasitics -placement
+    set mean [group_mean $members]
+    puts [format "ring: group %s hung on %s, %.1f ps" $name [lindex $best 1] $mean]
+  }
+  lassign [delay_to [$root findITerm A] $members $target clkdelay_$name] before mean added
   puts [format "ring: group %s, %d registers from %.1f to %.1f ps with %d delay buffers" $name \
     [dict size $members] $before $mean $added]
 }

@@ -23,7 +23,18 @@ repair_timing -setup -repair_tns 100
 # chains' scan inputs and the MBIST paths are timed, and paths from the two pins themselves are cut.
 unset_case_analysis [get_ports {scan_en bist_mode}]
 set_false_path -from [get_ports {scan_en bist_mode}]
-repair_timing -hold -hold_margin 10
+# The client ports run straight into the stops' pins, which they cover, so the top has nowhere to put hold buffers
+# on them: left in, they took over 1,000 buffers, placed far from the pins, and repair stopped at its limit
+# (RSZ-0060). Their misses (up to 22 ps at the fast corner, where the stops' registers arrive after the top's
+# mean) stay in the timing reports and sign-off.
+set client_pins [get_pins -filter "direction == input" u_stop*/client_*]
+set_false_path -hold -through $client_pins
+# Hold repair may stop at its buffer limit (RSZ-0060) with misses left; they then stand in the reports and in
+# sign-off rather than ending the stage.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 30} message]} {
+  puts "ring: hold repair stopped: $message"
+}
+unset_path_exceptions -hold -through $client_pins
 unset_path_exceptions -from [get_ports {scan_en bist_mode}]
 set_case_analysis 0 [get_ports {scan_en bist_mode}]
 

@@ -16,12 +16,18 @@ if {[check_antennas -report_file $reports/final_antennas.rpt]} {
   check_antennas -report_file $reports/final_antennas.rpt
 }
 
-# Fill every free site. Decap cells are left out because, placed after routing, they can sit against wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill every free site, in each threshold flavour, since a filler must match the implant of its neighbours (the
+# stop's fill stopped with DPL-0050 on LVT fillers alone). Decap cells are left out because, placed after
+# routing, they can sit against wires.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
 write_db $final/hwq_ring.odb
 write_def $final/hwq_ring.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $final/hwq_ring.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $final/hwq_ring.v
 report_design_area

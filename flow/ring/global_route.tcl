@@ -42,7 +42,18 @@ repair_design
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en bist_mode}]
 set_false_path -from [get_ports {scan_en bist_mode}]
-repair_timing -hold -hold_margin 5
+# The client ports run straight into the stops' pins, which they cover, so the top has nowhere to put hold buffers
+# on them: left in, they took over 1,000 buffers, placed far from the pins, and repair stopped at its limit
+# (RSZ-0060). Their misses (up to 22 ps at the fast corner, where the stops' registers arrive after the top's
+# mean) stay in the timing reports and sign-off.
+set client_pins [get_pins -filter "direction == input" u_stop*/client_*]
+set_false_path -hold -through $client_pins
+# Hold repair may stop at its buffer limit (RSZ-0060) with misses left; they then stand in the reports and in
+# sign-off rather than ending the stage.
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 30} message]} {
+  puts "ring: hold repair stopped: $message"
+}
+unset_path_exceptions -hold -through $client_pins
 unset_path_exceptions -from [get_ports {scan_en bist_mode}]
 set_case_analysis 0 [get_ports {scan_en bist_mode}]
 global_route -start_incremental
@@ -66,8 +77,9 @@ report_design_area
 puts [format "ring: after repair, setup wns %.1f ps, tns %.1f ps, hold %.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
-# Detailed routing is worth its time only when global routing leaves timing within 20 ps of closure
+# Detailed routing is worth its time only when global routing leaves timing within 20 ps of closure. The first
+# full pass to GDS goes on past a larger miss, which then stands in the reports and in sign-off.
 set setup_slack [sta::worst_slack -max]
 if {$setup_slack < -20} {
-  error [format "ring: setup misses by %.0f ps after global route" [expr {-$setup_slack}]]
+  puts [format "ring: WARNING setup misses by %.0f ps after global route; detailed route goes on" [expr {-$setup_slack}]]
 }

@@ -10,6 +10,8 @@ read_sdc_strict $::env(RING_SDC)
 source $platform/setRC.tcl
 source flow/common/ring_scan.tcl
 source [file join [file dirname [info script]] fanout.tcl]
+source [file join [file dirname [info script]] latency.tcl]
+ring_ideal_latency
 
 # Same cells as synthesis, scan flops and clock gates aside
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
@@ -78,6 +80,7 @@ repair_design
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 read_sdc_strict $::env(RING_SDC)
+ring_ideal_latency
 detailed_placement -max_displacement {40 30}
 stage_done "design repair"
 

@@ -29,5 +29,9 @@ write_timing_model -library_name hwq_ring_$corner -cell_name hwq_ring $views/hwq
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/hwq_ring.lef
-  write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $views/hwq_ring.v
+  set physical TAPCELL_ASAP7_75t_L
+  foreach vt {L R SL} {
+    lappend physical FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  write_verilog -remove_cells $physical $views/hwq_ring.v
 }
