@@ -46,20 +46,23 @@ x = 155.7 um, beside stop 0, and back east to an OR5 at x = 952 um. Synthesis
 had balanced the eight answers into OR4 and OR5 trees that mixed stops from
 both ends, which no placement can lay along the strip. The answers are now
 ORed in chains whose nets are kept, so each OR stands beside its stop. A
-single chain from stop 0 to the east end still left stop 0's answer about
-1,000 um and eight ORs to cover in one cycle (-236.8 ps after the tree), so
-there are two chains, from either end, which meet at the answer register in
-a fence in the middle of the strip (``rtl/top/hwq_cfg_bus.sv``,
-``flow/ring/floorplan.tcl``).
+single chain from stop 0 to the east end left stop 0's answer about 1,000 um
+and eight ORs to cover in one cycle (-236.8 ps after the tree), so there are
+two chains, from either end, which join on kept nets in the middle of the
+strip; the joined answer and the east block's answers, ORed there on kept
+nets too, meet at the register in the east block (``rtl/top/hwq_cfg_bus.sv``).
 
-The answer register's input logic merges the two chains with the gateway's
-and the control registers' answers and the write data, which come from the
-east block. Left free, placement pulled it east, and the answer from stop 2
-ran from x = 450 um to an OR4 at 813 um, an AO221 at 910 um and back to the
-register at 550 um (-394.5 ps after the tree). The floorplan now puts the
-gates up to four levels ahead of the register's D pins into its fence when
-every load they drive is the register or another such gate (218 gates), and
-the fence is 16 um wide.
+Two placements of that register were tried and dropped. In a fence in the
+middle of the strip, where the chains meet, the register's input logic was
+pulled east (the answer from stop 2 ran from x = 450 um to 910 um and back,
+-394.5 ps after the tree), and with that logic put into the fence as well
+(110 to 218 gates), the register, which also holds the write data of the
+broadcast, pulled the gateway's configuration registers out of the east block:
+about 6,700 cells stood in the strip between x = 850 and 1,000 um, and global
+route overflowed there. A fence that held the east block's registers in it
+while letting other cells in (an inclusive region) left detailed placement
+running for over ten minutes without an end, and was stopped. From stop 0 the
+answer thus still covers about 1,000 um in its cycle.
 
 Configuration requests
 ----------------------

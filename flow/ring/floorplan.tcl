@@ -192,10 +192,10 @@ puts [format "ring: %d south pins from x = %.3f to %.3f um" [llength $south_pins
 # stage stands in the west column beside those pins, and the other two cut the strip into three equal legs.
 # With 129 um stops the gateway sits near x = 1,099 um, the legs are about 365 um and the two stages stand near
 # x = 734 and 369 um. The MBIST command register, which every stop's MBIST port takes in the next cycle, sits
-# midway along the stops. The configuration bus's request registers stay with the gateway and the control
-# registers, which answer it in the cycle of the request. Its answer register stands beside the MBIST command
-# register, where the two chains of stop answers meet, so that no answer crosses more than half the strip in its
-# cycle. Repair buffers join no group, so they stay free along the strip.
+# midway along the stops. The configuration bus stays with the gateway and the control registers, which answer
+# it in the cycle of the request. Its answer and write data register stays there too: placed in a fence in the
+# middle of the strip, it pulled the gateway's configuration registers, which take its write data, out of the east
+# block along the strip (runs/ring_stop_view.rst). Repair buffers join no group, so they stay free along the strip.
 set ring_low 1e9
 set ring_high 0
 foreach mterm [$stop_master getMTerms] {
@@ -213,9 +213,7 @@ set fences [list \
   return1 [expr {$gateway_x - 2 * $leg - 6}] $core_margin [expr {$gateway_x - 2 * $leg + 6}] $strip_top {u_return1.*} \
   return2 $core_margin [expr {$south_strip + $ring_low}] [expr {$west_column - 2.0}] [expr {$south_strip + $ring_high}] \
     {u_return2.*} \
-  broadcast [expr {$broadcast_x - 3}] $core_margin [expr {$broadcast_x + 3}] $strip_top {u_mbist.bist_cmd_*} \
-  answer [expr {$broadcast_x + 4}] $core_margin [expr {$broadcast_x + 20}] $strip_top \
-    {u_cfg_bus.req_wdata* u_cfg_bus.response*}]
+  broadcast [expr {$broadcast_x - 3}] $core_margin [expr {$broadcast_x + 3}] $strip_top {u_mbist.bist_cmd_*}]
 puts [format "ring: return legs of %.0f um" $leg]
 
 foreach {name x_low y_low x_high y_high patterns} $fences {
@@ -240,57 +238,5 @@ foreach {name x_low y_low x_high y_high patterns} $fences {
   puts [format "ring: fence %s from (%.0f, %.0f) to (%.0f, %.0f) um holds %d instances" \
     $name $x_low $y_low $x_high $y_high $members]
 }
-
-# The answer register's input logic joins its fence. It merges the two answer chains with the gateway's and the
-# control registers' answers and the write data from the east block. Left free, placement pulled it towards
-# the east sources, and the answer from stop 2 ran 350 um east and back (-394.5 ps after the tree). Gates up to
-# four levels ahead of the register's D pins join, if every load they drive is the register or another such gate.
-# The chains' kept nets end the cone, so their ORs stay beside their stops, and so does the kept net of the east
-# block's answers: with the gateway's read multiplexers in the cone, placement pulled the gateway out of the east
-# block along the strip.
-set answer_group [$block findGroup answer]
-set cone {}
-foreach inst [$answer_group getInsts] {
-  dict set cone [$inst getName] 1
-}
-set frontier [$answer_group getInsts]
-set joined 0
-for {set level 0} {$level < 4 && [llength $frontier]} {incr level} {
-  set next {}
-  foreach inst $frontier {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [string match *_chain_* [$net getName]]
-          || [string match *east_answer* [$net getName]]} {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set source [$driver getInst]
-      set master [$source getMaster]
-      if {[dict exists $cone [$source getName]] || [$master isBlock] || [$source isDoNotTouch]
-          || [regexp {^(SDF|DFF|DLL|ICG|TIE)} [$master getName]]} {
-        continue
-      }
-      set private 1
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![dict exists $cone [[$load getInst] getName]]} {
-          set private 0
-        }
-      }
-      if {!$private} {
-        continue
-      }
-      dict set cone [$source getName] 1
-      $answer_group addInst $source
-      lappend next $source
-      incr joined
-    }
-  }
-  set frontier $next
-}
-puts "ring: fence answer takes $joined gates of the answer register's input logic"
 
 write_db $::env(RING_OUT)

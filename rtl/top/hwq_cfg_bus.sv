@@ -1,6 +1,6 @@
 // Configuration bus. One register stage broadcasts each access along the
-// south strip with a one-hot stop select, and one register in the middle of
-// the strip collects the ORed answers. Each stop's select passes a second
+// south strip with a one-hot stop select, and one register at the east end
+// collects the ORed answers. Each stop's select passes a second
 // register on its way along the strip, so a stop sees its request one cycle
 // after the broadcast, while the address, write bit and write data, which
 // hold from the broadcast to the next request, reach it in two cycles (a
@@ -82,11 +82,10 @@ module hwq_cfg_bus
   // Answers
   // The stops' answers are ORed in two chains that meet in the middle of the
   // strip, one from stop 0 at the west end and one from the last stop at the
-  // east end, where the answer register stands (a fence of the floorplan).
-  // Each OR stands beside its stop's pins, so no answer crosses more than
-  // half the strip. The chains' nets are kept: left to itself, synthesis
-  // balanced the eight answers into OR4 and OR5 trees that mixed stops from
-  // both ends, and a placed answer crossed the strip twice.
+  // east end, and the joined answer runs on to the register at the east end.
+  // Each OR stands beside its stop's pins. The chains' nets are kept: left to
+  // itself, synthesis balanced the eight answers into OR4 and OR5 trees that
+  // mixed stops from both ends, and a placed answer crossed the strip twice.
   localparam int HALF = STOPS / 2;
 
   (* keep *) logic [STOPS-1:0]       stop_chain_valid;
@@ -108,16 +107,22 @@ module hwq_cfg_bus
   end
 
   // The answers of the targets in the east block are ORed there, on kept
-  // nets, so that the answer register's input logic takes one bus from the
-  // east block and not the gateway's own read multiplexers.
+  // nets, apart from the stops' answers.
   (* keep *) logic        east_answer_valid;
   (* keep *) logic [31:0] east_answer_rdata;
 
   assign east_answer_valid = gateway_req_valid | control_req_valid | unused_req_valid;
   assign east_answer_rdata = gateway_rsp_rdata | control_rsp_rdata;
 
-  assign answer_valid = stop_chain_valid[HALF-1] | stop_chain_valid[HALF] | east_answer_valid;
-  assign answer_rdata = stop_chain_rdata[HALF-1] | stop_chain_rdata[HALF] | east_answer_rdata;
+  // The two chains join on kept nets in the middle of the strip
+  (* keep *) logic        stop_answer_valid;
+  (* keep *) logic [31:0] stop_answer_rdata;
+
+  assign stop_answer_valid = stop_chain_valid[HALF-1] | stop_chain_valid[HALF];
+  assign stop_answer_rdata = stop_chain_rdata[HALF-1] | stop_chain_rdata[HALF];
+
+  assign answer_valid = stop_answer_valid | east_answer_valid;
+  assign answer_rdata = stop_answer_rdata | east_answer_rdata;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,8 +152,18 @@ module hwq_cfg_bus
   // The constraints give the address, write bit and write data two cycles to
   // the stops, so at every edge where a stop's select is high they must have
   // kept the value of the edge before. Synthesis ignores the assertion, and
-  // the bench runs it at both levels.
-  a_request_held : assert property (@(posedge clk) disable iff (!rst_n)
+  // the bench runs it at both levels. It holds from the first reset on, since
+  // registers may power up in any state; only the assertion reads
+  // reset_seen, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_request_held : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       (stop_req_valid != '0) |-> $stable({req_write, req_addr, data}))
     else $error("configuration request changed in the cycle before a stop's select");
 
