@@ -29,7 +29,8 @@ STOP_FINAL_ODB := $(STOP_BUILD)/6_final.odb
 STOP_FINAL_GDS := $(STOP_BUILD)/6_final.gds
 STOP_VIEWS := $(STOP_BUILD)/views/hwq_stop.lef $(STOP_BUILD)/views/hwq_stop.v \
               $(foreach corner,$(STOP_VIEW_CORNERS),$(STOP_BUILD)/views/hwq_stop_$(corner).lib \
-                $(STOP_BUILD)/views/hwq_stop_$(corner).spef $(STOP_BUILD)/views/hwq_stop_$(corner).latency)
+                $(STOP_BUILD)/views/hwq_stop_$(corner).spef $(STOP_BUILD)/views/hwq_stop_$(corner).latency) \
+              $(foreach mode,$(STOP_MODES),$(STOP_BUILD)/views/hwq_stop_$(mode).sdc)
 
 # The top's placed database, judged by check_floorplan once it exists
 STOP_TOP_ODB = $(or $(RING_PLACE_ODB),build/ring/place.odb)
@@ -50,7 +51,7 @@ stop-cts: $(STOP_BUILD)/4_2_cts_repair.odb
 stop-route: $(STOP_BUILD)/5_2_route.odb
 stop-eco: $(STOP_BUILD)/5_3_eco.odb
 stop-final: $(STOP_FINAL_ODB) $(STOP_FINAL_GDS)
-stop-views: $(STOP_BUILD)/stamps/views.done
+stop-views: $(STOP_BUILD)/stamps/views.done $(STOP_BUILD)/stamps/sdc_views.done
 
 # A stage reruns when the content of its inputs changes, not their dates.
 # stop-inputs-changed is never a file, so every stamp recipe runs, but a
@@ -88,6 +89,8 @@ $(eval $(call stop_stamp,final,$(STOP_BUILD)/5_3_eco.odb flow/stop/final.tcl flo
   $(STOP_TIMING) $(STOP_CORNERS)))
 $(eval $(call stop_stamp,gds,$(STOP_BUILD)/6_final.def))
 $(eval $(call stop_stamp,views,$(STOP_FINAL_ODB) flow/stop/views.tcl $(STOP_TIMING) $(STOP_CORNERS),$(STOP_VIEW_CORNERS)))
+$(eval $(call stop_stamp,sdc_views,$(STOP_FINAL_ODB) $(STOP_BUILD)/stamps/views.done flow/stop/sdc_view.tcl $(STOP_SDC) \
+  flow/common/constraints.tcl $(STOP_SETUP),$(STOP_MODES)))
 
 # Run one OpenROAD stage into its log, and show the log's end if it fails
 define stop_run
@@ -181,10 +184,19 @@ $(STOP_BUILD)/stamps/views.done: $(STOP_BUILD)/stamps/views
 	done
 	@touch $@
 
-$(STOP_VIEWS): $(STOP_BUILD)/stamps/views.done
+# Hand-off SDC, one session a mode
+$(STOP_BUILD)/stamps/sdc_views.done: $(STOP_BUILD)/stamps/sdc_views
+	@for mode in $(STOP_MODES); do \
+	  echo "hwq_stop: SDC view, $$mode"; \
+	  STOP_MODE=$$mode $(STOP_OPENROAD) flow/stop/sdc_view.tcl > $(STOP_BUILD)/logs/sdc_view_$$mode.log 2>&1 \
+	    || { tail -40 $(STOP_BUILD)/logs/sdc_view_$$mode.log; exit 1; }; \
+	done
+	@touch $@
+
+$(STOP_VIEWS): $(STOP_BUILD)/stamps/views.done $(STOP_BUILD)/stamps/sdc_views.done
 
 # Sign-off of the stop on its final layout
-stop-signoff: $(STOP_FINAL_GDS) $(STOP_BUILD)/stamps/views.done
+stop-signoff: $(STOP_FINAL_GDS) $(STOP_BUILD)/stamps/views.done $(STOP_BUILD)/stamps/sdc_views.done
 	signoff run signoff/hwq_stop.toml -j $(STOP_THREADS) --out build/signoff/hwq_stop
 
 # CI: through global placement, then constraints in every mode, macros,

@@ -124,15 +124,22 @@ ring-gds:
 # Hand-off views, one OpenROAD session a corner: with several corners loaded, every Liberty view would get the
 # slow corner's delays
 RING_VIEW_CORNERS := slow fast typical
+RING_MODES := func mbist shift
 ring-views: ring-final
 	@$(RING_STAGE) $(RING_BUILD)/views.hash $(RING_BUILD)/logs/views.log $(RING_FINAL)/hwq_ring.odb flow/ring/views.tcl \
 	  $(RING_CORNER_TCL) -- \
 	  sh -c 'for corner in $(RING_VIEW_CORNERS); do \
 	    env $(RING_LATE_ENV) RING_CORNER=$$corner RING_IN=$(RING_FINAL)/hwq_ring.odb RING_VIEWS=$(RING_BUILD)/views \
 	      $(RING_OPENROAD) flow/ring/views.tcl || exit 1; done'
+	@$(RING_STAGE) $(RING_BUILD)/sdc_views.hash $(RING_BUILD)/logs/sdc_views.log $(RING_FINAL)/hwq_ring.odb \
+	  $(RING_BUILD)/views/hwq_ring_slow.spef flow/ring/sdc_view.tcl flow/ring/kit.tcl flow/common/constraints.tcl \
+	  $(foreach mode,$(RING_MODES),flow/sdc/hwq_ring_$(mode).sdc) flow/sdc/hwq_ring_ports.sdc $(RING_STOP_LIB) -- \
+	  sh -c 'for mode in $(RING_MODES); do \
+	    env $(RING_ENV) RING_MODE=$$mode RING_IN=$(RING_FINAL)/hwq_ring.odb RING_VIEWS=$(RING_BUILD)/views \
+	      $(RING_OPENROAD) flow/ring/sdc_view.tcl || exit 1; done'
 
 # Sign-off of the top on its final layout
-ring-signoff: ring-final
+ring-signoff: ring-final ring-views
 	signoff run signoff/hwq_ring.toml -j $(RING_THREADS) --out build/signoff/hwq_ring
 
 ring-clean:

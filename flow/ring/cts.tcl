@@ -374,19 +374,25 @@ dict for {name root} $group_roots {
         lappend ranked [list [expr {abs($driver_x - $root_x)}] $net_name]
       }
     }
+    # The first net that lands the group within 40 ps under the target and 10 over it wins; failing that, the
+    # latest that does not overshoot, since delay buffers can only add. A net far ahead of the target would
+    # leave a long chain of delay buffers off the trunk, whose delay the stops' paths do not share.
     set best [list $mean [$hang getName]]
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 5] {
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 7] {
       set net_name [lindex $entry 1]
       [$root findITerm A] disconnect
       [$root findITerm A] connect [$block findNet $net_name]
       estimate_parasitics -placement
       set tried [group_mean $members]
       puts [format "ring: group %s on %s, %.0f um away: %.1f ps" $name $net_name [lindex $entry 0] $tried]
-      if {$tried <= $target + 10.0} {
+      lassign $best best_mean
+      if {$tried <= $target + 10.0 && $tried >= $target - 40.0} {
         set best [list $tried $net_name]
         break
       }
-      if {$tried < [lindex $best 0]} {
+      if {$tried <= $target + 10.0 && ($best_mean > $target + 10.0 || $tried > $best_mean)} {
+        set best [list $tried $net_name]
+      } elseif {$tried > $target + 10.0 && $best_mean > $target + 10.0 && $tried < $best_mean} {
         set best [list $tried $net_name]
       }
     }
