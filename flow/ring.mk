@@ -7,6 +7,8 @@ RING_BUILD := build/ring
 RING_THREADS := 4
 RING_STAGE := flow/ring/stage.sh
 RING_OPENROAD = openroad -exit -no_init -threads $(RING_THREADS)
+# Detailed routing is most of the run and scales with threads; it runs alone
+RING_ROUTE_THREADS := 12
 
 RING_RTL ?= rtl/hwq_pkg.sv \
             $(sort $(wildcard rtl/lib/*.sv)) \
@@ -97,7 +99,7 @@ ring-route: ring-cts
 	  $(RING_OPENROAD) flow/ring/global_route.tcl
 	@$(RING_STAGE) $(RING_BUILD)/route.hash $(RING_BUILD)/logs/route.log $(RING_GRT_ODB) flow/ring/detail_route.tcl -- \
 	  env $(RING_LATE_ENV) RING_IN=$(RING_GRT_ODB) RING_OUT=$(RING_ROUTE_ODB) \
-	  $(RING_OPENROAD) flow/ring/detail_route.tcl
+	  openroad -exit -no_init -threads $(RING_ROUTE_THREADS) flow/ring/detail_route.tcl
 
 ring-final: ring-route
 	@$(RING_STAGE) $(RING_BUILD)/final.hash $(RING_BUILD)/logs/final.log $(RING_ROUTE_ODB) flow/ring/final.tcl -- \

@@ -1,5 +1,6 @@
 # Ring top final layout: antenna check, fill, database, DEF and netlist
 
+set platform $::env(PLATFORM_DIR)
 source [file join [file dirname [info script]] kit.tcl]
 set reports $::env(RING_REPORTS)
 set final $::env(RING_FINAL)
@@ -11,7 +12,7 @@ read_db $::env(RING_IN)
 set_routing_layers -signal M2-M7 -clock M4-M7
 if {[check_antennas -report_file $reports/final_antennas.rpt]} {
   repair_antennas -jumper_only
-  detailed_route -output_drc $reports/final_antenna_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  detailed_route -output_drc $reports/final_antenna_drc.rpt \
     -droute_end_iter 64 -verbose 1
   check_antennas -report_file $reports/final_antennas.rpt
 }
