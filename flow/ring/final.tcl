@@ -28,6 +28,20 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# A net that shares its name with an instance makes the netlist illegal Verilog: the placement and clock tree
+# stages name their buffers and the nets that these drive alike, and Icarus refused the top's netlist for it.
+# Such nets get a suffix before anything is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "ring: $renamed nets renamed apart from the instances of the same name"
+
 write_db $final/hwq_ring.odb
 write_def $final/hwq_ring.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $final/hwq_ring.v
