@@ -19,3 +19,18 @@ ring_grt_map,hwq_ring,global route (map),-191.4,,2.2,7319,,,"cts_repair.odb as b
 ring_grt_adjust,hwq_ring,global route (map),-113.4,,-12.0,1505,,,"as ring_grt_map with adjustments M2 25%, M3 and M5 15%, M4, M6 and M7 10%, 10 iterations; 1297 of it still at x = 1050 to 1100 um"
 ring_place_cut_stoplib,hwq_ring,placement,-1259.6,-38448.7,28.5,,,,"strip rows cut from x = 1015.1 to 1073.8 um; stop Liberty view read for the first time; scan_in to u_stop0 unbuffered over about 1100 um; clock tree then 198 ps late on the top's registers and hold repair stopped (RSZ-0060)"
 ring_grt_cut,hwq_ring,global route and repair,-28.6,-305.1,-1.7,0,,93667,"stops as black boxes; strip rows cut from x = 1015.1 to 1073.8 um, adjustments M2 25%, M3 and M5 15%, M4, M6 and M7 10%; CTS repair -108.6 ps with 2625 hold buffers; stage stopped at the 20 ps gate, no detailed route"
+stop_ir_variants,hwq_stop,IR on the routed stop,,,,,,,"grid rebuilt on 6_final.odb, sign-off IR scripts: as built VDD 0.75% VSS 1.44%; macro-grid halo 1 um on top VSS 0.62%; plus M5 pitch 3.6 um 0.51%/0.40%, 4.05 um 0.35%/0.41%, 2.7 um 0.39%/0.29%"
+stop_rebuild_grt,hwq_stop,global route and repair,18.3,0,4.6,0,,,"new grid, repair with 50 ps setup and 25 ps slew margins; -158.6 ps before repair; 70 slew and 422 hold buffers"
+stop_rebuild_route,hwq_stop,detailed route,-35.2,,-1.8,0,0,,"clean after 36.7 min at 8 threads; 53 ps behind the global route estimate"
+stop_rebuild_eco,hwq_stop,ECO and final,-2.8,-2.8,3.7,0,0,4266,"35 cells changed (14 resized, 5 slew and 16 hold buffers), every signal wire routed again in about 31 min; 28,651 cells, 59.1%; SLVT 11.0%"
+stop_signoff_2,hwq_stop,sign-off,-2.8,-2.8,3.7,,0,4266,"SIGNOFF OPEN, 25 passed; open: slack (one endpoint), electrical (67 pins, 66 on the constant scan_mode net); IR 0.41%; clock slew 41.6 ps, port skew 46.5 ps; power 26.7 mW; recorded"
+ring_place_stoplib_latency,hwq_ring,placement,-390.0,,,,,,"stop view read, ideal latency at the stops' mean; misses were configuration answers through OR4/OR5 trees mixing both ends of the strip"
+ring_place_chain,hwq_ring,placement,-297.0,,,,,,"answer chain from stop 0 to the east; misses were configuration requests to stop 0 and the last return stage's reset copy"
+ring_place_answer_fence,hwq_ring,clock tree,-394.5,,-90.0,,,,"answer register fenced mid-strip, its input logic pulled east; hold repair stopped at 3,941 buffers (RSZ-0060)"
+ring_place_cone_fence,hwq_ring,global route,,,,overflow,,,"answer logic fenced too: gateway configuration registers pulled into the strip (6,700 cells at x = 850 to 1,000 um), global route overflowed; stopped"
+ring_inclusive_fence,hwq_ring,placement (stopped),,,,,,,"east block as an inclusive region: detailed placement did not end in ten minutes; stopped"
+ring_pass1_grt,hwq_ring,global route and repair,-171.5,-6636.0,-11.8,0,,,"rebuilt stop's views, answer register in the east block; 1,996 hold buffers at the tree with client pins left out; misses are configuration answers from stop 0 and scan_out in func"
+ring_pass1_route_uncapped,hwq_ring,detailed route (stopped),,,,,114 to 315,,"12 threads: 10,248 violations after the first iteration, 114 after 16 (about 63 min), 898 after 17, 315 after 18 at 80 min; stopped"
+ring_pass1_route,hwq_ring,detailed route (capped),,,,0,479,,"8 iterations, 36 min at 12 threads; violations at the east block's pin wall"
+ring_pass1_signoff,hwq_ring,sign-off,-727.1,,-813.7,,5893,3233,"SIGNOFF FAIL, 20 passed; failed: routing, ir (VDD 2.31%, VSS 2.71%), drc, lvs (40 shorts), parasitics (2,184 abutted client nets), slack, clocks, electrical; power 221.4 mW; recorded"
+ring_pass1_flat,hwq_ring,flat timing,-728.0,,-813.7,,,,"func slow setup -269.2 ps, func fast hold -48.2 ps, mbist slow setup -728.0 ps, shift slow hold -813.7 ps (bridge crossing in shift); SRAM read address 19.5 ps in func (56 of 64 macros under 50 ps); summed IR VSS 3.12%"

@@ -150,6 +150,7 @@ proc check_annotation {} {
   set section ""
   set missing {}
   set partly {}
+  set abutted_count 0
   foreach line [split $text \n] {
     if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} {
       continue
@@ -158,7 +159,11 @@ proc check_annotation {} {
       continue
     }
     if {$section eq "partially"} {
-      lappend partly $name
+      if {[abutted $name]} {
+        incr abutted_count
+      } else {
+        lappend partly $name
+      }
       continue
     }
     set object [get_ports -quiet $name]
@@ -172,11 +177,57 @@ proc check_annotation {} {
       lappend missing $name
     }
   }
-  if {[llength $missing] != 0 || [llength $partly] != 0 || $partial != [llength $partly]} {
+  if {[llength $missing] != 0 || [llength $partly] != 0 || $partial != [llength $partly] + $abutted_count} {
     abort "parasitics missing on [llength $missing] loaded nets ([lrange $missing 0 4]) and partly on $partial ([lrange $partly 0 4])"
   }
   set unloaded [expr {$unannotated - [llength $missing]}]
   puts "parasitics: every loaded net annotated ($unloaded drivers without load have none)"
+  if {$abutted_count} {
+    puts "parasitics: $abutted_count nets join a top port straight to a stop pin beneath it, annotated inside the stop only"
+  }
+}
+
+# A net annotated only in part is whole when it joins a top port straight to
+# a stop pin: the client ports lie on the stop pins that they serve, so the
+# top's part has no wire and only the stop's SPEF describes it. Such a driver
+# is a top port whose every load lies in one stop, or a pin in a stop whose
+# every load outside that stop is a top port.
+proc abutted {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port]} {
+    set loads [get_fanout -from $port -flat -pin_levels 1]
+    set stops {}
+    foreach load $loads {
+      set load_name [get_full_name $load]
+      if {$load_name eq $name} {
+        continue
+      }
+      if {![regexp {^(u_stop[0-7])/} $load_name -> stop]} {
+        return 0
+      }
+      dict set stops $stop 1
+    }
+    return [expr {[dict size $stops] == 1}]
+  }
+  if {![regexp {^(u_stop[0-7])/} $name -> stop]} {
+    return 0
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    return 0
+  }
+  set outside 0
+  foreach load [get_fanout -from $pin -flat -pin_levels 1] {
+    set load_name [get_full_name $load]
+    if {[string match "$stop/*" $load_name]} {
+      continue
+    }
+    if {![llength [get_ports -quiet $load_name]]} {
+      return 0
+    }
+    incr outside
+  }
+  return [expr {$outside > 0}]
 }
 
 proc level_of {pin_name} {

@@ -75,3 +75,45 @@ load_ff = 4.0
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
+
+# Scan flops, chains and the lockup latch are built by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, the four top chains with their lockup latch and the stitching to the stops' chains are built by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_64"]
+reason = "lockup latch of scan chain 64, between its ctl_clk flops and its clk flops, added by the flow"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.stage1"]
+reason = "rst_n is asynchronous at the pin and enters the top's clk reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_stop*.rst_n"]
+reason = "each stop takes rst_n into its own two-flop reset synchronizer, which the stop's own sign-off checks as a reset crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_ctl_reset_sync.u_sync.stage1"]
+reason = "ctl_rst_n is asynchronous at the pin and enters the bridge's ctl_clk reset synchronizer"
+
+# Register bridge between ctl_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.acknowledge_level", "u_reg_bridge.request_level"]
+reason = "the bridge's four-phase request and acknowledge levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.bus_addr", "u_reg_bridge.bus_wdata", "u_reg_bridge.bus_write", "u_cfg_bus.req_wdata"]
+reason = "held request and read data: each side samples them only after the synchronized level that qualifies them has been seen"
