@@ -374,7 +374,7 @@ dict for {name root} $group_roots {
         lappend ranked [list [expr {abs($driver_x - $root_x)}] $net_name]
       }
     }
-    # The first net that lands the group within 40 ps under the target and 10 over it wins; failing that, the
+    # The first net that lands the group within 40 ps under the target and 15 over it wins; failing that, the
     # latest that does not overshoot, since delay buffers can only add. A net far ahead of the target would
     # leave a long chain of delay buffers off the trunk, whose delay the stops' paths do not share.
     set best [list $mean [$hang getName]]
@@ -386,7 +386,7 @@ dict for {name root} $group_roots {
       set tried [group_mean $members]
       puts [format "ring: group %s on %s, %.0f um away: %.1f ps" $name $net_name [lindex $entry 0] $tried]
       lassign $best best_mean
-      if {$tried <= $target + 10.0 && $tried >= $target - 40.0} {
+      if {$tried <= $target + 15.0 && $tried >= $target - 40.0} {
         set best [list $tried $net_name]
         break
       }
