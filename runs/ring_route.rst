@@ -124,6 +124,17 @@ SRAM slack, flat, func                 FAIL: read address 19.5 ps, 56 of 64
                                        macros under 50 ps
 SRAM slack, flat, mbist                PASS: in 188.5 ps, out 749.7 ps
 scan paths proof on the stop           PASS
+gate-level MBIST, both levels          PASS: 1,286 cycles, all 64 macros; the
+                                       injected fault alone flagged
+scan shift, final netlists             PASS: 68 top chains, 8 stop chains
+SLVT share, cells                      PASS: stop 11.0%, top 19.6%, all 11.7%
+summed static IR, both levels          FAIL: VDD 2.64%, VSS 3.12% (3% bar)
+port register clock arrival, flat      FAIL in func and mbist at the slow
+                                       corner: 58.0 ps off the mean at stop
+                                       0's answer register (50 ps bar); PASS
+                                       at the fast corner and in shift
+clock-pin slew                         NOT CONSTRAINED: the SDC sets no clock
+                                       path slew limit
 =====================================  ==========================================
 
 The setup misses are the strip's single-cycle paths of about 1,000 um named

@@ -8,14 +8,14 @@ with eight 128x64 SRAMs) sit in one row of a strip about 11:1, and the top
 the register port. The target is ASAP7 at 1.0 GHz at the slow corner (SS,
 0.63 V, 100 C).
 
-![The top after its clock tree: eight stops in a row, the south strip and the east block](runs/hwq_ring.png)
+![The routed top of the first full pass: eight stops in a row, the south strip, the east block and the M9 straps](runs/hwq_ring.png)
 
 **Status: not signed off.** Both levels are built from synthesis to GDS by
 `make` (the stop with its chained ECO, the top on the stop's views), and the
 RTL is frozen. The stop's full `signoff` run ends in SIGNOFF OPEN: 25 checks
 pass, and setup (-2.8 ps at one endpoint) and slew (67 pins, 66 of them on
-the constant `scan_mode` net) stand in `signoff/pending`. The top runs through placement, clock tree,
-global route (no overflow), a detailed route that this first pass stops after
+the constant `scan_mode` net) stand in `signoff/pending`. The top runs
+through placement, clock tree, global route (no overflow), a detailed route that this first pass stops after
 8 iterations, fill, GDS and its views; its full `signoff` run fails in slack,
 electrical, parasitics, routing, LVS, IR and clocks, with each miss listed in
 `signoff/pending` and runs/ring_route.rst. Flat timing misses setup on the
@@ -48,7 +48,7 @@ and the read address into the register files keeps under 50 ps in func.
 | Flat timing, every mode, slow and fast | no negative slack | func setup -269.2 ps, hold -48.2 ps; mbist setup -728.0 ps; shift hold -813.7 ps | `scripts/flat_timing.tcl`, runs/ring_route.rst |
 | Functional SRAM setup slack, 64 macros | at least 50 ps | func: read address 19.5 ps (56 of 64 under); mbist 188.5 ps | `scripts/sram_slack.tcl`, runs/ring_route.rst |
 | Top routing, DRC, LVS | clean | 479 router violations, 40 shorts (capped route, pending); DRC 5,893 markers (pending): 5,596 V6 spacing from the top grid's via stacks, 235 M7 width, 62 at the pin wall | top `signoff` |
-| Top static IR drop | 2.25% (3% summed) | VDD 2.31%, VSS 2.71% (pending) | top `signoff` |
+| Top static IR drop, and summed with the stop's | 2.25%, 3% summed | VDD 2.31%, VSS 2.71% (pending); summed VDD 2.64%, VSS 3.12% | top `signoff`, `scripts/check_targets.tcl` |
 | Top port register skew, clock-pin slew | 50 ps, 60 ps | 50.5 ps, 60.7 ps (pending) | top `signoff` |
 | Scan shift on the final netlists | every chain | 68 top chains and 8 stop chains pass | `scripts/scan_shift.sh` |
 
@@ -139,6 +139,9 @@ run records in `runs/` give the diagnosis.
   cuts break the 45 nm spacing (5,596 markers); the stops' stacks have one.
   235 M7 shapes are wider than 640 nm from x = 1,009 um, by stop 7's clock
   pin, not yet traced.
+- Summed static drop VSS 3.12% against 3%, and flat, stop 0's answer
+  register 58.0 ps off the mean clock arrival (50 ps bar) in func and mbist at
+  the slow corner (`scripts/check_targets.tcl`).
 - Top static drop VDD 2.31%, VSS 2.71% against 2.25%, top port skew 50.5 ps,
   one clock pin at 60.7 ps, 152 slew violations, and 2,184 client ports
   without a buffer (the plan abuts them on the stop pins).
