@@ -65,7 +65,7 @@ It runs the testbench and mutants through `signoff` at both levels, the stop's
 flow through global placement with its checks, the early sign-off runs of both
 levels and the four-state reset check, and ends with a line `N passed, N
 failed`. A clean checkout of commit 39646dd passed all five in 784 s on this
-machine, with nothing else running.
+machine, with the project's target checks running beside it for its first six minutes.
 
 Other targets: `make signoff` (both levels to GDS and their views, `signoff`
 at each and the project's own checks, hours, outside CI), `make stop-final
