@@ -44,3 +44,5 @@ ring_pass3_grt,hwq_ring,global route and repair,-201.8,-4356.1,-39.9,0,,,"wide M
 ring_pass3_route,hwq_ring,detailed route,,,,0,0,,"17 iterations, 54.5 min at 12 threads: 11,657 to 0 violations"
 ring_pass3_signoff,hwq_ring,sign-off,-248.1,,-63.8,,0,,"SIGNOFF FAIL, 23 passed (ir only by its stale pending row, then removed); IR VDD 1.74%, VSS 1.88%; routing, lvs, drc clean; open: slack, clocks (port skew 150.7 ps), electrical (132 pins), parasitics (tool), levels; recorded"
 ring_pass3_flat,hwq_ring,flat timing,-263.3,,-20.2,,,,"func slow only: setup -263.3 ps (scan_out), hold -20.2 ps; summed IR VDD 2.07%, VSS 2.29% (pass); SLVT 11.4%"
+stop_eco3,hwq_stop,ECO and detailed route,26.2,,6.1,,0,4349,"placed scan_mode tree (24 tile, 2 half buffers), slew margin 40, setup margin 25, register file clocks 85 ps uncertainty for the setup repair; figures after repair, before the reroute (27,727 nets, 22 iterations)"
+stop_eco3_signoff,hwq_stop,sign-off,6.3,,-9.8,,0,4349,"SIGNOFF OPEN, 25 passed; scan_en held at 0 in func and mbist; open: slack (hold, two scan inputs), electrical (1 pin, 374.7 ps); SRAM func 63.7 ps; recorded"

@@ -396,6 +396,10 @@ proc load_timing {options} {
   set sdc [dict get $options sdc]
   if {![llength $sdc]} {
     set sdc [list $::root/flow/sdc/${design}_$mode.sdc $::root/flow/sdc/${design}_ports.sdc]
+    # The stop's sign-off holds scan_en at 0 in the functional and MBIST modes, as the top does
+    if {$design eq "hwq_stop" && $mode in {func mbist}} {
+      set sdc [linsert $sdc 1 $::root/flow/sdc/hwq_stop_mission.sdc]
+    }
   }
   foreach file $sdc {
     require_file $file "SDC"

@@ -12,11 +12,11 @@ model = ["tb/fakeregfile_128x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/hwq_stop_func.sdc", "flow/sdc/hwq_stop_ports.sdc"]
+sdc = ["flow/sdc/hwq_stop_func.sdc", "flow/sdc/hwq_stop_mission.sdc", "flow/sdc/hwq_stop_ports.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["flow/sdc/hwq_stop_mbist.sdc", "flow/sdc/hwq_stop_ports.sdc"]
+sdc = ["flow/sdc/hwq_stop_mbist.sdc", "flow/sdc/hwq_stop_mission.sdc", "flow/sdc/hwq_stop_ports.sdc"]
 
 [[mode]]
 name = "shift"

@@ -41,10 +41,117 @@ foreach inst [$block getInsts] {
 # The rerouted wires took up to 2.8 ps of setup and 48 ps of slew back from the repair's result in the first
 # ECO, so both margins are wider.
 global_route -start_incremental
+
+# scan_mode tree
+# After the second ECO the repair's four BUFx16f still left 53 test enables at 377 ps: each repeater drove
+# 40 to 58 pins spread over up to 80 um, the router laid those nets on the lower layers, and the wires alone
+# took 126 ps (runs/stop_eco2.rst). The repeaters go, and the test enables get a placed two-level tree: the
+# port's buffer drives one BUFx12f for each half of the block, and each of those a BUFx6f at the middle of
+# every 22 x 22 um tile that holds pins, so that no net spans more than a tile's pins or a half's buffers.
+proc scan_mode_tree {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [[[$block findInst input_scan_mode] findITerm Y] getNet]
+  set leaves {}
+  set buffers {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && [$inst findITerm Y] ne "NULL"} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend leaves $iterm
+      }
+    }
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      $iterm disconnect
+    }
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set die [$block getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set tiles {}
+  foreach iterm $leaves {
+    lassign [$iterm getAvgXY] ok x y
+    set key [list [expr {$x >= $middle}] [expr {int($x / (22.0 * $dbu))}] [expr {int($y / (22.0 * $dbu))}]]
+    dict lappend tiles $key $iterm
+  }
+  set halves {}
+  set count 0
+  foreach key [lsort [dict keys $tiles]] {
+    set pins [dict get $tiles $key]
+    set x 0.0
+    set y 0.0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] ok px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set x [expr {round($x / [llength $pins])}]
+    set y [expr {round($y / [llength $pins])}]
+    set name scan_mode_tile$count
+    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] $name]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict lappend halves [lindex $key 0] [list [$buffer findITerm A] $x $y]
+    incr count
+  }
+  dict for {half inputs} $halves {
+    set x [expr {round([tcl::mathop::+ {*}[lmap input $inputs { lindex $input 1 }]] / double([llength $inputs]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap input $inputs { lindex $input 2 }]] / double([llength $inputs]))}]
+    set name scan_mode_half$half
+    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] $name]
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    foreach input $inputs {
+      [lindex $input 0] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  puts "scan_mode tree: [llength $buffers] repeaters removed, [llength $leaves] pins on $count tile buffers under [dict size $halves] half buffers"
+}
+scan_mode_tree
+
+# Routed wires on the lower layers were slower than the repair's estimate: pins that it left under the limit
+# read up to 57 ps over it after the reroute, so the slew margin is 40 (was 20).
 unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 20
+repair_design -slew_margin 40
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -repair_tns 100 -setup_margin 15
+
+# SRAM inputs: the functional paths into the macros must keep 50 ps of setup slack (an exit deliverable of
+# the first full pass), and the read address from the queue table's size registers had 22.1 ps after the
+# second ECO. The macros' clock pins get 55 ps more setup uncertainty for this repair only, so that it aims
+# at 70 ps there and the reroute's loss still leaves 50. The setup margin is 25 ps (was 15): the reroute took
+# 15.5 ps back at a queue table clock gate after the second ECO.
+set sram_macros [get_cells -filter "ref_name == fakeregfile_128x64"]
+set sram_clocks [concat [get_pins -of_objects $sram_macros -filter "name == rclk"] \
+  [get_pins -of_objects $sram_macros -filter "name == wclk"]]
+puts "SRAM clock pins: [llength $sram_clocks]"
+report_checks -path_delay max -to [get_pins -of_objects $sram_macros -filter "direction == input"] -format end -group_path_count 3
+set_clock_uncertainty -setup 85 $sram_clocks
+repair_timing -setup -repair_tns 100 -setup_margin 25
+unset_clock_uncertainty -setup $sram_clocks
+report_checks -path_delay max -to [get_pins -of_objects $sram_macros -filter "direction == input"] -format end -group_path_count 3
 unset_case_analysis [get_ports bist_mode]
 set_false_path -from [get_ports bist_mode]
 repair_timing -hold -hold_margin 6

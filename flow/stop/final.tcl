@@ -30,6 +30,20 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# A net that shares its name with an instance makes the netlist illegal Verilog and reads back from a SPEF as
+# that instance's pin: the third ECO's scan_mode tree named its buffers and their nets alike, and sign-off's
+# Yosys refused the netlist for it. Such nets get a suffix before anything is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "$renamed nets renamed apart from the instances of the same name"
+
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $build/6_final.v
