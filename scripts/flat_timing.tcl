@@ -530,32 +530,15 @@ foreach stop $stops {
   }
 }
 
-# Loads on the far side of a stop's boundary pins
-# Every crossing path passes one of them, so their pin slack gives the worst
-# crossing slack without a filtered path search for each stop.
-proc crossing_loads {stop pins direction} {
-  set loads {}
-  foreach pin $pins {
-    foreach load [get_fanout -from $pin -flat -pin_levels 1] {
-      set inside [string match $stop/* [get_full_name $load]]
-      if {[get_property $load is_port]} {
-        set wanted [expr {$direction eq "output" && [get_property $load direction] eq "output"}]
-      } else {
-        set wanted [expr {[get_property $load direction] eq "input" && ![sta::is_clock $load]
-                          && $inside == ($direction eq "input")}]
-      }
-      if {$wanted} {
-        lappend loads $load
-      }
-    }
-  }
-  return $loads
-}
-
-proc worst_pin_slack {pins property} {
+# Worst slack of the paths through a set of pins. A pin's own slack property
+# gave -843 to -2,137 ps here, far below the run's worst path: it does not
+# keep the exceptions that pass through the stops' pins (the scan inputs'
+# false paths, the configuration requests' multicycle), so each stop gets a
+# path search of its own, which does.
+proc worst_through {pins side} {
   set worst ""
-  foreach pin $pins {
-    set slack [get_property $pin $property]
+  foreach path [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
     if {$slack ne "INF" && ($worst eq "" || $slack < $worst)} {
       set worst $slack
     }
@@ -571,14 +554,10 @@ puts ""
 puts "Stop boundaries, worst slack (ps) of paths into and out of each stop"
 puts [format "  %-8s %10s %10s %10s %10s" stop "setup in" "setup out" "hold in" "hold out"]
 foreach stop $stops {
-  set loads {}
-  foreach direction {input output} {
-    dict set loads $direction [crossing_loads $stop [dict get $boundary $stop $direction] $direction]
-  }
   set row {}
-  foreach property {slack_max slack_min} {
+  foreach side {max min} {
     foreach direction {input output} {
-      lappend row [slack_text [worst_pin_slack [dict get $loads $direction] $property]]
+      lappend row [slack_text [worst_through [dict get $boundary $stop $direction] $side]]
     }
   }
   puts [format "  %-8s %10s %10s %10s %10s" $stop {*}$row]
