@@ -179,7 +179,9 @@ current netlists have eight chains of 601 flops in each stop and chains of
 the flops on ``ctl_clk`` and passes to those on ``clk`` through a lockup
 latch. The kit's scan flops have only an inverting output, so each stage
 inverts. The chain order and polarity are in the netlists only, because no
-scan definition file is written yet.
+scan definition file is written yet. Each ``scan_out`` pin passes an AND gate
+with ``scan_en``, so the chain outputs are low while ``scan_en`` is low and
+are read while shifting only.
 
 An MBIST run is started in mbist mode by writing the start bit of
 MBIST_CONTROL. It tests all 64 macros at once in 1,286 cycles. After done,

@@ -48,7 +48,7 @@ bist_mode                  in   static   MBIST mode: SRAM inputs from the MBIST 
 scan_mode                  in   static   scan test mode, clock gates open
 scan_en                    in   clk      scan shift enable
 scan_in[67:0]              in   clk      chains 0 to 63 in stops (8 each), 64 to 67 in the top
-scan_out[67:0]             out  clk      chain outputs
+scan_out[67:0]             out  clk      chain outputs, low while scan_en is low
 =========================  ===  =======  ===========================================
 
 Register map

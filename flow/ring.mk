@@ -41,6 +41,7 @@ RING_CTS_ODB := $(RING_BUILD)/cts.odb
 RING_CTS_REPAIR_ODB := $(RING_BUILD)/cts_repair.odb
 RING_GRT_ODB := $(RING_BUILD)/grt.odb
 RING_ROUTE_ODB := $(RING_BUILD)/route.odb
+RING_CLOCK_ECO_ODB := $(RING_BUILD)/clock_eco.odb
 RING_FINAL := $(RING_BUILD)/final
 
 # Placement is timed in the functional mode
@@ -60,7 +61,8 @@ RING_LATE_ENV = $(RING_ENV) RING_REPORTS=$(RING_BUILD)/reports
 RING_CORNER_TCL := flow/ring/corners.tcl flow/ring/latency.tcl flow/common/constraints.tcl $(RING_SDC) $(RING_STOP_LIB) \
                    $(subst _slow.lib,_fast.lib,$(RING_STOP_LIB)) $(subst _slow.lib,_slow.latency,$(RING_STOP_LIB))
 
-.PHONY: ring-synth ring-floorplan ring-pdn ring-place ring-cts ring-route ring-final ring-gds ring-views ring-signoff ring-clean
+.PHONY: ring-synth ring-floorplan ring-pdn ring-place ring-cts ring-route ring-clock-eco ring-final ring-gds ring-views
+.PHONY: ring-signoff ring-clean
 
 ring-synth:
 	@$(RING_STAGE) $(RING_BUILD)/synth.hash $(RING_BUILD)/logs/synth.log $(RING_RTL) flow/ring/config.mk flow/ring/synth.sh flow/sdc/hwq_ring_func.sdc -- \
@@ -84,7 +86,7 @@ ring-place: ring-pdn
 	  $(RING_OPENROAD) flow/ring/place.tcl
 
 ring-cts: ring-place
-	@$(RING_STAGE) $(RING_BUILD)/cts.hash $(RING_BUILD)/logs/cts.log $(RING_PLACE_ODB) flow/ring/cts.tcl $(RING_CORNER_TCL) -- \
+	@$(RING_STAGE) $(RING_BUILD)/cts.hash $(RING_BUILD)/logs/cts.log $(RING_PLACE_ODB) flow/ring/cts.tcl flow/ring/clock_units.tcl $(RING_CORNER_TCL) -- \
 	  env $(RING_LATE_ENV) RING_IN=$(RING_PLACE_ODB) RING_OUT=$(RING_CTS_ODB) \
 	  $(RING_OPENROAD) flow/ring/cts.tcl
 	@$(RING_STAGE) $(RING_BUILD)/cts_repair.hash $(RING_BUILD)/logs/cts_repair.log $(RING_CTS_ODB) flow/ring/cts_repair.tcl \
@@ -107,6 +109,15 @@ ring-final: ring-route
 	  $(RING_OPENROAD) flow/ring/final.tcl
 	@$(RING_STAGE) $(RING_BUILD)/gds.hash $(RING_BUILD)/logs/gds.log $(RING_FINAL)/hwq_ring.def $(RING_STOP_LEF) $(RING_STOP_GDS) -- \
 	  $(MAKE) --no-print-directory -f flow/ring.mk ring-gds RING_STOP_GDS="$(RING_STOP_GDS)"
+
+# Clock ECO on the routed top (flow/ring/clock_eco.tcl): measures the routed clock arrivals, adds delay chains,
+# repairs slew, setup and hold on extracted wires and routes the signal nets again. Not yet chained ahead of the
+# final stage: its reroute has not been run, and the final stage reads the detailed route's database.
+ring-clock-eco: ring-route
+	@$(RING_STAGE) $(RING_BUILD)/clock_eco.hash $(RING_BUILD)/logs/clock_eco.log $(RING_ROUTE_ODB) flow/ring/clock_eco.tcl \
+	  flow/ring/clock_units.tcl $(RING_CORNER_TCL) -- \
+	  env $(RING_LATE_ENV) RING_IN=$(RING_ROUTE_ODB) RING_OUT=$(RING_CLOCK_ECO_ODB) \
+	  openroad -exit -no_init -threads $(RING_ROUTE_THREADS) flow/ring/clock_eco.tcl
 
 # GDS from the DEF with the platform's layer map. The stops come from their own GDS when it exists, otherwise
 # they stay LEF abstracts and their cells are empty. The .lyt finds its LEFs relative to the DEF's folder.

@@ -246,3 +246,57 @@ proc ring_scan_stitch {first count max_length in_bus out_bus slow_clock} {
   return $lengths
 }
 
+
+# Scan outputs, gated by the scan enable
+# The chains of the eight stops leave the die at the east end, stop 0's about 1,000 um from its pins. With
+# nothing between, the last flop of every chain drove its scan_out pin in the functional modes too: the third
+# pass missed setup there by 248 ps against the tester's 100 ps in func (runs/ring_pass3.rst), on a pin that the
+# tester reads only while shifting. An AND gate beside each scan_out pin passes the chain while scan_en is high
+# and holds the pin low otherwise, as the RTL ties it, so the functional modes have no path to it and its wire
+# no longer toggles with the functional data.
+proc ring_scan_gate_outputs {out_bus enable_port} {
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm $enable_port] getNet]
+  set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set gated 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(.*)\[(\d+)\]$} [$bterm getName] -> bus index] || $bus ne $out_bus} {
+      continue
+    }
+    set port_net [$bterm getNet]
+    set driver ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        error "ring_scan_gate_outputs: [$bterm getName] also feeds [[$iterm getInst] getName]"
+      }
+    }
+    if {$driver eq ""} {
+      error "ring_scan_gate_outputs: [$bterm getName] has no driver"
+    }
+    set chain_net [odb::dbNet_create $block scan_chain_out_$index]
+    $driver disconnect
+    $driver connect $chain_net
+    set gate [odb::dbInst_create $block $master scan_out_gate_$index]
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect $enable
+    [$gate findITerm Y] connect $port_net
+    # The gate stands at the chain's end, not at the pin: 68 gates beside the pins of the east block's south edge
+    # crowded the pin wall, and the router left over 1,000 violations there after 9 iterations
+    set core [$block getCoreArea]
+    set box [$driver getBBox]
+    set x [expr {max([$core xMin], min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - [[$gate getMaster] getWidth]))}]
+    set y [expr {max([$core yMin], min(([$box yMin] + [$box yMax]) / 2, [$core yMax]))}]
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      # A stop's pin: just south of it, in the strip
+      set y [expr {max([$core yMin], [$box yMin] - 3000)}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr gated
+  }
+  global_connect
+  puts "ring_scan_gate_outputs: $gated scan outputs gated by $enable_port"
+  return $gated
+}

@@ -186,6 +186,7 @@ read_sdc_strict $::env(RING_SDC)
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] latency.tcl]
+source [file join [file dirname [info script]] clock_units.tcl]
 set stop_latency [ring_stop_latency]
 
 proc slow_arrival {pin} {
@@ -203,44 +204,6 @@ for {set stop 0} {$stop < 8} {incr stop} {
 }
 set target [expr {$pin_sum / 8 + $stop_latency}]
 puts [format "ring: stop insertion delay %.1f ps, so the stops' registers arrive at %.1f ps on average" $stop_latency $target]
-
-# Register clock pins below a net, through clock buffers and gates
-proc register_clocks {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {^(SDF|DFF|DLL)} [$master getName]]} {
-        dict set found [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
-      } elseif {[regexp {^(BUF|ICG)} [$master getName]]} {
-        set output [[$iterm getInst] getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc group_mean {members} {
-  lassign [::clock_arrival::measure clk] clock pins means
-  set sum 0.0
-  set count 0
-  dict for {pin corners} $pins {
-    if {[dict exists $members [get_full_name $pin]]} {
-      set sum [expr {$sum + [dict get $corners slow]}]
-      incr count
-    }
-  }
-  return [expr {1e12 * $sum / $count}]
-}
 
 # Delay buffers ahead of the input pins of a tree, all on one net, until the measure (a command that returns a
 # slow arrival in ps) reaches the target. The chain stands beside the first pin's cell, so each delay buffer
@@ -286,19 +249,6 @@ proc delay_to {inputs measure target prefix} {
   return [list $before $mean $added]
 }
 
-# The tree builder may clone a group's root buffer (clone_N_clkgroup_NAME) onto the root's input net. A clone
-# must follow its root up the trunk and through the delay chain: left on the first tap, the answer group's
-# clone clocked the response flag 200 ps before the rest of its group.
-proc root_inputs {root} {
-  set inputs [list [$root findITerm A]]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match "clone_*_[$root getName]" [$inst getName]]} {
-      lappend inputs [$inst findITerm A]
-    }
-  }
-  return $inputs
-}
-
 proc group_members {root} {
   set members [dict create]
   foreach input [root_inputs $root] {
@@ -315,80 +265,119 @@ proc hang {inputs net} {
   estimate_parasitics -placement
 }
 
-# Branches inside a group
-# The builder makes one subtree for a group's plain registers and another through its clock gates, and does not
-# balance them: in the east group the gated registers came 142 ps after the plain ones at the fast corner, and
-# hold repair on the scan chains between them ran out of buffers (RSZ-0060 at 3,935). Every branch at the
-# group's root, and every branch at a net that feeds clock gates, gets delay buffers up to the latest branch.
-proc balance_branches {net label} {
-  set branches {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    set members [register_clocks [$output getNet]]
-    if {[dict size $members] > 0} {
-      lappend branches [list $iterm $members [group_mean $members]]
+# Units inside a group
+# The builder makes one subtree for a group's plain registers and one through its clock gates, each gate with a
+# tree of its own below it, and does not balance them. In the third pass the east group's gated registers spread
+# from 881 to 1,039 ps at this stage (the NoC input and output registers, behind the two widest gates, latest),
+# and balancing only the branches of one net left the port registers 150 ps after the ring's mean once routed.
+# So every clock gate in a group, and every buffer whose subtree holds only plain registers, is a unit. A unit
+# later than the group's median moves its input up the tree, one buffer at a time, until it is no longer late;
+# then every unit gets delay buffers up to the latest. Units are found by tree_units (flow/ring/clock_units.tcl).
+
+# Moves a unit's input one buffer up the tree, unless its net is one of the stop nets (the group's root and its
+# clones). A buffer left without loads goes.
+proc hoist {iterm stop_nets} {
+  set net [$iterm getNet]
+  if {[lsearch -exact $stop_nets [$net getName]] >= 0} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    return 0
+  }
+  set parent [[$buffer findITerm A] getNet]
+  if {$parent eq "NULL"} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $parent
+  set left 0
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal]} {
+      incr left
     }
   }
-  if {[llength $branches] < 2} {
-    return
+  if {$left == 0} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
   }
-  set latest [tcl::mathfunc::max {*}[lmap branch $branches { lindex $branch 2 }]]
-  set index 0
-  foreach branch $branches {
-    lassign $branch iterm members mean
-    if {$mean < $latest - 10.0} {
-      lassign [delay_to [list $iterm] [list group_mean $members] $latest clkbalance_${label}_$index] before after added
-      puts [format "ring: %s branch %s, %d registers from %.1f to %.1f ps with %d delay buffers" $label \
-        [[$iterm getInst] getName] [dict size $members] $before $after $added]
-    }
-    incr index
-  }
+  estimate_parasitics -placement
+  return 1
 }
 
 dict for {name root} $group_roots {
-  set root_net [[$root findITerm Y] getNet]
-  balance_branches $root_net $name
-  # Nets of the group's tree that feed clock gates
-  set pending [list $root_net]
-  set gate_nets {}
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set feeds_gate 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[string match ICG* $master]} {
-        set feeds_gate 1
-      } elseif {[string match BUF* $master]} {
-        # The builder's dummy loads are buffers without an output net
-        set output [[$iterm getInst] getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-    if {$feeds_gate && $net ne $root_net} {
-      lappend gate_nets $net
+  set stop_nets {}
+  set units {}
+  foreach input [root_inputs $root] {
+    set net [[[$input getInst] findITerm Y] getNet]
+    lappend stop_nets [$net getName]
+    lappend units {*}[tree_units $net]
+  }
+  if {[llength $units] < 2} {
+    continue
+  }
+  set member_sets [lmap iterm $units { unit_members $iterm }]
+  set unit_list [lmap iterm $units { [$iterm getInst] getName }]
+  set means [unit_means $member_sets]
+
+  # Median register arrival
+  set weighted {}
+  foreach mean $means members $member_sets {
+    lappend weighted [list $mean [dict size $members]]
+  }
+  set total [tcl::mathop::+ {*}[lmap entry $weighted { lindex $entry 1 }]]
+  set running 0
+  foreach entry [lsort -real -index 0 $weighted] {
+    incr running [lindex $entry 1]
+    if {2 * $running >= $total} {
+      set reference [lindex $entry 0]
+      break
     }
   }
+  puts [format "ring: group %s, %d units from %.1f to %.1f ps, median %.1f ps" $name [llength $units] \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $reference]
+
+  # A unit that moves up loads its new net, which can make others under that net late in turn, so the moves
+  # repeat until no unit is late or none can move
+  for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+    set index 0
+    foreach iterm $units members $member_sets mean $means {
+      set moves 0
+      set start $mean
+      while {$mean > $reference + 10.0 && [hoist $iterm $stop_nets]} {
+        set mean [group_mean $members]
+        incr moves
+      }
+      if {$moves} {
+        puts [format "ring: %s unit %s moved up %d buffers, %.1f to %.1f ps" $name [lindex $unit_list $index] $moves $start $mean]
+        incr moved
+      }
+      incr index
+    }
+    set means [unit_means $member_sets]
+    if {$moved == 0} {
+      break
+    }
+  }
+  set latest [tcl::mathfunc::max {*}$means]
   set index 0
-  foreach net $gate_nets {
-    balance_branches $net ${name}_gates$index
+  foreach iterm $units members $member_sets mean $means {
+    if {$mean < $latest - 8.0} {
+      lassign [delay_to [list $iterm] [list group_mean $members] $latest clkbalance_${name}_$index] before after added
+      puts [format "ring: %s unit %s, %d registers from %.1f to %.1f ps with %d delay buffers" $name \
+        [lindex $unit_list $index] [dict size $members] $before $after $added]
+    }
     incr index
   }
+  set means [unit_means $member_sets]
+  puts [format "ring: group %s units now from %.1f to %.1f ps" $name [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
 
 # A group whose own tree is deeper than the stop's moves up the trunk, to the nearest trunk net that brings it
@@ -454,32 +443,39 @@ dict for {name root} $group_roots {
 
 # Raise
 # A group that arrives late on every trunk net within 200 um sets the target for everything else: each stop's
-# tap gets delay buffers ahead of it, so the stops' registers arrive with that group.
-if {$raise > 0.0} {
-  for {set stop 0} {$stop < 8} {incr stop} {
-    set tap [$block findInst clktrunk_tap$stop]
-    set tap_pin [get_pins clktrunk_tap$stop/Y]
-    set goal [expr {[slow_arrival $tap_pin] + $raise}]
-    lassign [delay_to [list [$tap findITerm A]] [list slow_arrival $tap_pin] $goal clkdelay_tap$stop] before after added
-    puts [format "ring: u_stop%d tap from %.1f to %.1f ps with %d delay buffers" $stop $before $after $added]
-  }
-  set target [expr {$target + $raise}]
-  puts [format "ring: stops' registers raised by %.1f ps to %.1f ps" $raise $target]
+# tap gets delay buffers ahead of it, so the stops' registers arrive with that group. Every tap is brought to
+# the same arrival, since the groups hung on some taps load them: in the trial of this tree, raising each tap by
+# the same amount left stop 7's tap 37 ps after stop 5's.
+set target [expr {$target + $raise}]
+for {set stop 0} {$stop < 8} {incr stop} {
+  set tap [$block findInst clktrunk_tap$stop]
+  set tap_pin [get_pins clktrunk_tap$stop/Y]
+  lassign [delay_to [list [$tap findITerm A]] [list slow_arrival $tap_pin] [expr {$target - $stop_latency}] \
+    clkdelay_tap$stop] before after added
+  puts [format "ring: u_stop%d tap from %.1f to %.1f ps with %d delay buffers" $stop $before $after $added]
 }
+puts [format "ring: stops' registers raised by %.1f ps to %.1f ps" $raise $target]
 
 # Delay
+# The root and each of its clones get a chain of their own, beside them: in the third pass one chain served
+# both of the answer group's roots, and its last BUFx2 drove the clone 223 um away at 597 ps of slew.
 dict for {name root} $group_roots {
-  set members [group_members $root]
-  if {[dict size $members] == 0} {
-    continue
-  }
   set group_target $target
   if {$name eq "answer"} {
     set group_target [expr {$target + $answer_skew}]
   }
-  lassign [delay_to [root_inputs $root] [list group_mean $members] $group_target clkdelay_$name] before mean added
-  puts [format "ring: group %s, %d registers from %.1f to %.1f ps with %d delay buffers, target %.1f ps" $name \
-    [dict size $members] $before $mean $added $group_target]
+  set index 0
+  foreach input [root_inputs $root] {
+    set members [register_clocks [[[$input getInst] findITerm Y] getNet]]
+    if {[dict size $members] == 0} {
+      continue
+    }
+    set prefix [expr {$index == 0 ? "clkdelay_$name" : "clkdelay_${name}_clone$index"}]
+    lassign [delay_to [list $input] [list group_mean $members] $group_target $prefix] before mean added
+    puts [format "ring: group %s, %s, %d registers from %.1f to %.1f ps with %d delay buffers, target %.1f ps" $name \
+      [[$input getInst] getName] [dict size $members] $before $mean $added $group_target]
+    incr index
+  }
 }
 global_connect
 detailed_placement -max_displacement {40 30}

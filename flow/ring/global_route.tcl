@@ -53,7 +53,9 @@ set_false_path -hold -through $client_pins
 set client_outputs [get_ports -filter "direction == output" client_*]
 set_false_path -hold -to $client_outputs
 # Hold repair may stop at its buffer limit (RSZ-0060) with misses left; they then stand in the reports and in
-# sign-off rather than ending the stage.
+# sign-off rather than ending the stage. A margin of 15 ps (the third pass missed hold by 21.1 ps at the answer
+# group's scan inputs after routing) took 962 hold buffers, into a top whose east block already held about 3,000
+# from the tree stage's repair, and the router then left over 1,000 violations after 9 iterations; it stays 5 ps.
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 30} message]} {
   puts "ring: hold repair stopped: $message"
 }

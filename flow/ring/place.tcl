@@ -38,6 +38,10 @@ stage_done "global placement"
 # Scan chains
 # Four chains on scan_in[64] to scan_in[67], stitched by location now that the flops have one
 ring_scan_stitch 64 4 700 scan_in scan_out ctl_clk
+# Every scan_out pin behind an AND gate with scan_en (flow/common/ring_scan.tcl)
+if {[ring_scan_gate_outputs scan_out scan_en] != 68} {
+  error "ring: the scan outputs are not all gated"
+}
 stage_done "scan stitching"
 write_db $::env(RING_GLOBAL)
 

@@ -31,7 +31,8 @@ set_case_analysis 0 [get_ports scan_mode]
 
 # Scan ports
 # The design has no at-speed capture mode, so scan_en is held low here and the tester drives the chains only in
-# shift. A tester pin at the boundary takes a tenth of the period.
+# shift. A tester pin at the boundary takes a tenth of the period. Each scan_out pin leaves an AND gate with
+# scan_en (flow/common/ring_scan.tcl), so with scan_en at 0 the outputs are constant and carry no path here.
 set_case_analysis 0 [get_ports scan_en]
 set scan_port_delay 100
 # The case above does not reach into the stops, whose timing views keep their scan arcs for shift mode. Inside a
