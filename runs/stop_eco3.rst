@@ -72,3 +72,14 @@ others          PASS    routing, DRC, LVS, equivalence, gate-level bench, parasi
 ``scripts/sram_slack.tcl -mode func -corner slow`` on the stop's sign-off
 outputs: PASS, 63.7 ps into the macros (was 22.1 ps), 732.4 ps out of them,
 hold 18.6 ps.
+
+With the third pass's top netlist (whose stop pins are unchanged, the LEF
+being byte for byte the same): ``scripts/scan_shift.sh`` passes (the stop's
+8 chains in 801 shifts, the whole ring's 68 chains in 898), and
+``scripts/gate_mbist.sh`` passes, 1,286 cycles, with the faulty macro alone
+failing in its second run.
+
+Flat, ``scripts/sram_slack.tcl -mode func -corner slow`` on the same pair of
+netlists with both levels' sign-off SPEF: PASS, 69.7 ps into the macros (all
+64 at 50 ps or more; second pass 28.2 ps with 24 under), 739.2 ps out, hold
+24.5 ps. The exit deliverable of functional SRAM slack is met on this pair.

@@ -12,16 +12,16 @@ the register port. The target is ASAP7 at 1.0 GHz at the slow corner (SS,
 
 **Status: not signed off.** Both levels are built from synthesis to GDS by
 `make` (the stop with its chained ECO, the top on the stop's views), and the
-RTL is frozen. The stop's full `signoff` run ends in SIGNOFF OPEN: 26 checks
-pass, and setup (-0.52 ps at one clock-gate enable) and slew (53 test enables
-on the `scan_mode` net) stand in `signoff/pending`. The top's third pass
-routes clean (0 violations after 17 iterations), and sign-off finds nothing
-in routing, LVS, DRC or IR drop (VDD 1.74%, VSS 1.88% on the wide M8 grid);
-slack, clocks and slew stay open, chiefly because the routed tree clocks the
-east block's registers up to 150 ps after the ring's mean
-(runs/ring_pass3.rst). Flat timing misses setup on `scan_out` in func and
-hold on the NoC inputs at the fast corner, and the read address into the
-register files keeps under 50 ps in func.
+RTL is frozen. The stop's full `signoff` run after its third ECO ends in
+SIGNOFF OPEN: 25 checks pass, setup passes in every mode, and hold (-9.82 ps
+at two scan inputs) and slew (one pin) stand in `signoff/pending`
+(runs/stop_eco3.rst). The top's last routed layout is its third pass: it
+routes clean, and sign-off finds nothing in routing, LVS, DRC or IR drop
+(VDD 1.74%, VSS 1.88%); slack, clocks and slew stay open, chiefly because the
+routed tree clocks the east block's registers up to 150 ps after the ring's
+mean (runs/ring_pass3.rst). The flow has since changed the top's clock tree
+and gated its scan outputs, and its fourth pass did not finish detailed
+routing (runs/ring_pass4.rst).
 
 ## Targets and results
 
@@ -30,32 +30,33 @@ register files keeps under 50 ps in func.
 | Sustained rate, lowest stop, writes and reads per 100 cycles | at least 66.66 | 70.83 | bench `test=workload` |
 | Write latency, handshake to the read that returns it | at most 20 | 15 | bench `test=latency` |
 | Read latency | at most 4 | 4 | bench `test=latency` |
-| MBIST, all 64 macros in parallel | under 4,000 cycles | 1,286 | bench `test=mbist`; gate level on the second pass's final netlists of both levels, `scripts/gate_mbist.sh` |
+| MBIST, all 64 macros in parallel | under 4,000 cycles | 1,286 | bench `test=mbist`; gate level on the third pass's top with the stop after its third ECO, `scripts/gate_mbist.sh` |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants, stop and top | 26 of 30, 14 of 20 | stop 27 and 20, top 29 and 20 | `signoff --only mutants`; survivors in Open items |
-| Stop cells (plan about 22,000) | size check 1.5 x 44,000 | 22,226 synthesized, 29,258 routed | runs/sizing.rst, runs/stop_eco2.rst |
+| Stop cells (plan about 22,000) | size check 1.5 x 44,000 | 22,226 synthesized, 29,579 routed | runs/sizing.rst, runs/stop_eco3.rst |
 | Top flops (four chains of 700) | at most 2,800 | 2,790 | top synthesis, runs/ring_stop_view.rst |
 | Scan chains | at most 700 flops | stop 8 x 601, top 698, 698, 698, 696 | runs/stop_q28_place.rst, top placement log |
-| Stop utilization | 53% | 59.5% routed | runs/stop_eco2.rst |
+| Stop utilization | 53% | 59.9% routed | runs/stop_eco3.rst |
 | Fabric aspect and channels | about 11:1, at most 12 um | 10.95:1, 4.05 um | runs/ring_place.rst |
-| Stop setup, slow corner, extracted | no negative slack | -0.52 ps at one endpoint (pending) | runs/stop_eco2.rst, stop `signoff` |
-| Stop hold, fast corner, extracted | no negative slack | +2.97 ps | stop `signoff` |
-| Stop slew | 320 ps | 53 pins over, worst 377 ps (pending) | stop `signoff` |
-| Stop clock-pin slew, port register skew | 60 ps, 50 ps | 41.6 ps, 46.5 ps | stop `signoff` |
-| Stop static IR drop | 0.75% | 0.41% | stop `signoff`, runs/stop_ir.rst |
+| Stop setup, slow corner, extracted | no negative slack | +6.3 ps, every mode | runs/stop_eco3.rst, stop `signoff` |
+| Stop hold, fast corner, extracted | no negative slack | -9.82 ps at two scan inputs (pending) | runs/stop_eco3.rst, stop `signoff` |
+| Stop slew | 320 ps | 1 pin over, 374.7 ps (pending) | runs/stop_eco3.rst, stop `signoff` |
+| Stop clock-pin slew, port register skew | 60 ps, 50 ps | 43.7 ps, 33.5 ps | stop `signoff` |
+| Stop static IR drop | 0.75% | 0.42% | stop `signoff`, runs/stop_ir.rst |
 | Stop DRC, LVS, routing, equivalence, gate-level bench | clean, pass | clean, pass | stop `signoff` |
-| SLVT share | at most 35% of cells | stop 10.9%, top 17.7%, all 11.4% | `scripts/check_targets.tcl` |
+| SLVT share | at most 35% of cells | stop 11.4% (third ECO, final stage), top 17.7%, all 11.4% (third pass with the stop's second ECO) | `scripts/check_targets.tcl`, stop final log |
 | Top setup and hold, extracted, with the stops' views | no negative slack | setup -248.1 ps at `scan_out`, -95.2 ps into stop 2 on its view (func, mbist); hold -63.8 ps on `noc_in_data` at the fast corner; shift passes (pending) | top `signoff`, runs/ring_pass3.rst |
 | Flat timing, every mode, slow and fast | no negative slack | third pass, func slow: setup -263.3 ps (`scan_out`), hold -20.2 ps; second pass: fast hold -50.2 ps (`noc_in_data`), shift setup -28.8 ps (`rst_n` to stop 0), shift hold -38.7 ps | `scripts/flat_timing.tcl`, runs/ring_pass3.rst, runs/ring_pass2.rst |
-| Functional SRAM setup slack, 64 macros | at least 50 ps | func: read address 28.2 ps flat on the second pass (24 of 64 under), 22.1 ps stop alone; mbist 189.9 ps | `scripts/sram_slack.tcl`, runs/stop_eco2.rst |
+| Functional SRAM setup slack, 64 macros | at least 50 ps | func: 69.7 ps flat (the stop after its third ECO in the third pass's top; all 64 macros), 63.7 ps stop alone; mbist 189.9 ps (second pass) | `scripts/sram_slack.tcl`, runs/stop_eco3.rst |
 | Top routing, DRC, LVS | clean | clean: 0 router violations; no DRC marker in the 249 of 1,243 windows that sign-off drew | top `signoff`, runs/ring_pass3.rst |
 | Top static IR drop, and summed with the stop's | 2.25%, 3% summed | VDD 1.74%, VSS 1.88%; summed VDD 2.07%, VSS 2.29% (third pass) | top `signoff`, runs/ring_pass3.rst, `scripts/check_targets.tcl` |
 | Top port register skew, clock-pin slew | 50 ps, 60 ps | 150.7 ps, 289 ps (pending) | top `signoff`, runs/ring_pass3.rst |
-| Scan shift on the final netlists | every chain | 68 top chains and 8 stop chains pass (second pass) | `scripts/scan_shift.sh` |
+| Scan shift on the final netlists | every chain | 68 top chains and 8 stop chains pass (the stop after its third ECO in the third pass's top) | `scripts/scan_shift.sh`, runs/stop_eco3.rst |
 
 The stop's figures are from its full `signoff` run on the final database
-after its second ECO (runs/stop_eco2.rst). The top's are from its full
-`signoff` run on the final database of its third pass, recorded in
+after its third ECO (runs/stop_eco3.rst). The top's are from its full
+`signoff` run on the final database of its third pass, built on the stop's
+views after its second ECO and recorded in
 runs/signoff.csv (runs/ring_pass3.rst), except where the row names the second
 pass, whose project checks on both levels' sign-off outputs are in
 runs/ring_pass2.rst and were not all run again on the third.
@@ -69,8 +70,8 @@ The test command, run by CI on every landing:
 It runs the testbench and mutants through `signoff` at both levels, the stop's
 flow through global placement with its checks, the early sign-off runs of both
 levels and the four-state reset check, and ends with a line `N passed, N
-failed`. A clean checkout of commit f50f9e4 with an empty HOME passed all
-five in 651 s on this machine.
+failed`. A clean checkout of commit 5691705 with an empty HOME passed all
+five in 613 s on this machine.
 
 Other targets: `make signoff` (both levels to GDS and their views, `signoff`
 at each and the project's own checks, hours, outside CI), `make stop-final
@@ -116,25 +117,27 @@ and, for the protocol models, rumur.
 Every miss below also stands in `signoff/pending` with its figure, and the
 run records in `runs/` give the diagnosis.
 
-- Top clock: the east group (2,034 registers, most of the port registers)
-  met its target at the tree stage, but the routed tree clocks it 126 to
-  151 ps after the ring's mean at every corner. Port register skew reads
-  150.7 ps (50 ps limit), 98 clock pins exceed 60 ps at the typical corner
-  (worst 289 ps), and the NoC inputs miss hold at the fast corner (-63.8 ps
-  in sign-off). Its own tree is about 350 ps deep; next, split it into
-  groups that each hang on a near trunk net (runs/ring_pass3.rst).
-- Top setup: `scan_out` from stop 0 in func (-248.1 ps, about 1,000 um in one
-  cycle against a 100 ps outside budget), and -95.2 ps into stop 2 on the
-  stop's timing view.
-- Stop: setup -0.52 ps at one queue-table clock-gate enable after the ECO's
-  reroute, and 53 `scan_mode` test enables at 377 ps against 320 ps, a slew
-  of the routed wire itself (runs/stop_eco2.rst). Next: a placed buffer tree
-  on that net and one more ECO round.
-- Register file read address: 22.1 ps in the stop alone and 28.2 ps flat
-  (24 of 64 macros under the 50 ps floor) in func. The address comes through
-  eight gates from the queue table's size registers, behind a clock gate,
-  while the read gate clocks the macro 153 ps earlier. The macros' input hold
-  has only 25 to 62 ps at the fast corner, so the fix belongs in the logic.
+- Top clock: in the third pass the east group (2,034 registers, most of the
+  port registers) met its target at the tree stage, but the routed tree
+  clocks it 126 to 151 ps after the ring's mean at every corner: port
+  register skew 150.7 ps (50 ps limit), 98 clock pins over 60 ps at the
+  typical corner (worst 289 ps), NoC input hold -63.8 ps at the fast corner
+  (runs/ring_pass3.rst). The flow now balances every clock gate's tree inside
+  a group (at the tree stage the east group's units went from 855 to
+  1,099 ps to 988 to 1,013 ps), and a clock ECO on the routed database is
+  written and tried up to its reroute (runs/ring_pass4.rst); neither has a
+  routed result yet.
+- Top routing with this flow: the fourth pass's detailed route does not
+  converge in 20 iterations (runs/ring_pass4.rst), while the third pass's
+  did in 17. The result of the third pass stays the top's last routed,
+  signed-off layout.
+- Top setup: `scan_out` from stop 0 in func (-248.1 ps in the third pass).
+  The flow now gates every `scan_out` with `scan_en`, so func and mbist have
+  no path to it; not yet seen on a routed top. Into stop 2 on the stop's
+  timing view, -95.2 ps.
+- Stop: hold -9.82 ps at two scan inputs at the fast corner after the third
+  ECO's reroute, and one pin at 374.7 ps against 320 ps of slew
+  (runs/stop_eco3.rst). Next: one more ECO round on these three nets.
 - Flat timing in shift: `rst_n` reaches stop 0's reset synchronizer 28.8 ps
   over its 1,000 ps bound at the slow corner.
 - Hold into stop 7 at the fast corner, -24.7 ps flat; its tap arrives about
@@ -149,9 +152,6 @@ run records in `runs/` give the diagnosis.
   again with signoff 1.6d); the flat timing script accepts exactly those
   nets and requires all others, and fails when one other net lacks its
   parasitics.
-- The flat timing script's column of setup into each stop reads -843 to
-  -2,137 ps, far below each run's worst slack; it counts some path that the
-  constraints cut, not yet traced, and no figure is taken from it.
 - The top's timing with the stop's Liberty views is pessimistic at the stop
   boundary: the view's earliest clock tree path is a register file's clock,
   and setup checks into the stop take it. Flat timing gives the figures that
