@@ -59,6 +59,37 @@ back at the third pass's (default slew margin, 5 ps of hold).
 The hold misses that stay after the global route's repair are at the NoC
 input registers at the fast corner (-53.9 ps at ``u_gateway.in_data[24]``).
 
+Second attempt
+--------------
+
+With the scan output gates at their chains' ends and the global route
+stage's margins as in the third pass:
+
+=======================  ===============  ===============  ============================
+Stage                    Setup WNS, slow  Hold WNS         Notes
+=======================  ===============  ===============  ============================
+placement                -120.4 ps                         ideal clocks, stop views
+clock tree, repaired     -66.3 ps         +8.4 ps          2,700 hold buffers (third
+                                                           pass 3,046)
+global route, repaired   -108.9 ps        -38.8 ps         59 buffers, 401 hold
+                                                           buffers
+detailed route           not converged                     see below
+=======================  ===============  ===============  ============================
+
+The setup miss after the global route's repair is a scan input in func
+(``u_return2.flit_out[115]`` SI, -108.9 ps), whose scan arc the kit's flop
+times whatever the enable; next come the NoC input registers (-50.7 ps).
+
+The router's violations fell 11,660, 4,481, 3,849, 2,030, 1,725, 1,462,
+1,304, 1,208, 1,173, 945, 699, 667, 559, 328, 271, 270 and 238, and rose to
+2,015 in the 18th iteration (third pass: 11,657 down to 0 in 17, with 30
+after the tenth). Against the third pass, both attempts share the clock
+units, the scan gates (placed apart in the second) and the stop's new timing
+views (its LEF is unchanged). The units most likely cost routing resources in
+the east block, through their delay buffers and the hoisted clock inputs'
+long wires beside about 2,700 hold buffers there; this is not yet proven. The third
+pass stays the top's last routed and signed-off layout.
+
 Clock ECO on the routed database
 --------------------------------
 

@@ -46,3 +46,7 @@ ring_pass3_signoff,hwq_ring,sign-off,-248.1,,-63.8,,0,,"SIGNOFF FAIL, 23 passed 
 ring_pass3_flat,hwq_ring,flat timing,-263.3,,-20.2,,,,"func slow only: setup -263.3 ps (scan_out), hold -20.2 ps; summed IR VDD 2.07%, VSS 2.29% (pass); SLVT 11.4%"
 stop_eco3,hwq_stop,ECO and detailed route,26.2,,6.1,,0,4349,"placed scan_mode tree (24 tile, 2 half buffers), slew margin 40, setup margin 25, register file clocks 85 ps uncertainty for the setup repair; figures after repair, before the reroute (27,727 nets, 22 iterations)"
 stop_eco3_signoff,hwq_stop,sign-off,6.3,,-9.8,,0,4349,"SIGNOFF OPEN, 25 passed; scan_en held at 0 in func and mbist; open: slack (hold, two scan inputs), electrical (1 pin, 374.7 ps); SRAM func 63.7 ps; recorded"
+ring_pass4a_grt,hwq_ring,global route and repair,-67.7,-1588.8,-53.9,0,,,"clock units, gated scan outputs beside the pins, global-route slew margin 40 and hold margin 15 (534 and 962 buffers)"
+ring_pass4a_route,hwq_ring,detailed route,,,,,1083,,"stopped after 10 iterations: 12,729 down to 1,083 violations, 4 to 7 min an iteration"
+ring_pass4b_grt,hwq_ring,global route and repair,-108.9,-1613.4,-38.8,0,,,"clock units, scan output gates at the chain ends, third pass's margins (59 buffers, 401 hold buffers)"
+ring_pass4b_route,hwq_ring,detailed route,,,,,2015,,"not converged: 11,660 down to 238 after 17 iterations, 2,015 after the 18th"

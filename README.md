@@ -55,8 +55,8 @@ routing (runs/ring_pass4.rst).
 
 The stop's figures are from its full `signoff` run on the final database
 after its third ECO (runs/stop_eco3.rst). The top's are from its full
-`signoff` run on the final database of its third pass, built on the stop's
-views after its second ECO and recorded in
+`signoff` run on the final database of its third pass, built by the flow of
+commit f50f9e4 on the stop's views after its second ECO and recorded in
 runs/signoff.csv (runs/ring_pass3.rst), except where the row names the second
 pass, whose project checks on both levels' sign-off outputs are in
 runs/ring_pass2.rst and were not all run again on the third.
@@ -127,10 +127,14 @@ run records in `runs/` give the diagnosis.
   1,099 ps to 988 to 1,013 ps), and a clock ECO on the routed database is
   written and tried up to its reroute (runs/ring_pass4.rst); neither has a
   routed result yet.
-- Top routing with this flow: the fourth pass's detailed route does not
-  converge in 20 iterations (runs/ring_pass4.rst), while the third pass's
-  did in 17. The result of the third pass stays the top's last routed,
-  signed-off layout.
+- Top routing with this flow: the fourth pass's detailed route did not
+  converge (238 violations after 17 iterations, then 2,015), while the
+  third pass's reached 0 in 17 (runs/ring_pass4.rst). So `make` does not
+  rebuild the third pass's layout as it stands: that came from the flow of
+  commit f50f9e4, and it stays the top's last routed, signed-off layout.
+  Next: find where the violations gather (the run's DRC report) and whether
+  the clock units' delay buffers and long hoisted wires in the east block
+  cause them.
 - Top setup: `scan_out` from stop 0 in func (-248.1 ps in the third pass).
   The flow now gates every `scan_out` with `scan_en`, so func and mbist have
   no path to it; not yet seen on a routed top. Into stop 2 on the stop's
