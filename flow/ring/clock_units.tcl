@@ -1,6 +1,6 @@
-# Clock tree units of the ring top, shared by the clock tree stage and the clock ECO on the routed database
+# Clock tree units of the ring top, used by both the clock tree stage and the clock ECO on the routed database
 
-# Registers' clock pins are measured by the signoff helper's clock_arrival (source /opt/signoff/sdc.tcl first).
+# Registers' clock pins are measured by clock_arrival from /opt/signoff/sdc.tcl, which the SDC sources.
 
 # Register clock pins below a net, through clock buffers and gates
 proc register_clocks {net} {
