@@ -81,13 +81,20 @@ The setup miss after the global route's repair is a scan input in func
 times whatever the enable; next come the NoC input registers (-50.7 ps).
 
 The router's violations fell 11,660, 4,481, 3,849, 2,030, 1,725, 1,462,
-1,304, 1,208, 1,173, 945, 699, 667, 559, 328, 271, 270 and 238, and rose to
-2,015 in the 18th iteration (third pass: 11,657 down to 0 in 17, with 30
-after the tenth). Against the third pass, both attempts share the clock
+1,304, 1,208, 1,173, 945, 699, 667, 559, 328, 271, 270 and 238, rose to
+2,015 in the 18th iteration, and ended at 542 and 337 after the 19th and
+20th (third pass: 11,657 down to 0 in 17, with 30 after the tenth). Its DRC
+report lists 264 markers, every one of them at x = 1,100 to 1,123 um and y =
+5 to 10 um, in the east block's rows just above the south pin wall (end of
+line keep-out 123, metal spacing 48, shorts 43, end-of-line spacing 32, cut
+spacing 10), among the nets of the port buffers, the ``scan_en`` tree and
+the ``ctl_clk`` tree. The final stage and the GDS ran on this database; no
+sign-off was run on it. Against the third pass, both attempts share the clock
 units, the scan gates (placed apart in the second) and the stop's new timing
-views (its LEF is unchanged). The units most likely cost routing resources in
-the east block, through their delay buffers and the hoisted clock inputs'
-long wires beside about 2,700 hold buffers there; this is not yet proven. The third
+views (its LEF is unchanged). The units add delay buffers and longer clock wires
+in the east block, beside about 2,700 hold buffers there, and the markers sit
+where the east block's cells meet the pin wall; which cells crowd that corner
+is not yet traced. The third
 pass stays the top's last routed and signed-off layout.
 
 Clock ECO on the routed database

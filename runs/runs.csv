@@ -49,4 +49,4 @@ stop_eco3_signoff,hwq_stop,sign-off,6.3,,-9.8,,0,4349,"SIGNOFF OPEN, 25 passed; 
 ring_pass4a_grt,hwq_ring,global route and repair,-67.7,-1588.8,-53.9,0,,,"clock units, gated scan outputs beside the pins, global-route slew margin 40 and hold margin 15 (534 and 962 buffers)"
 ring_pass4a_route,hwq_ring,detailed route,,,,,1083,,"stopped after 10 iterations: 12,729 down to 1,083 violations, 4 to 7 min an iteration"
 ring_pass4b_grt,hwq_ring,global route and repair,-108.9,-1613.4,-38.8,0,,,"clock units, scan output gates at the chain ends, third pass's margins (59 buffers, 401 hold buffers)"
-ring_pass4b_route,hwq_ring,detailed route,,,,,2015,,"not converged: 11,660 down to 238 after 17 iterations, 2,015 after the 18th"
+ring_pass4b_route,hwq_ring,detailed route,,,,,264,,"not converged: 11,660 down to 238 after 17 iterations, 2,015 after the 18th, 337 after the 20th; all 264 DRC markers at x = 1,100 to 1,123 um, y = 5 to 10 um"

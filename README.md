@@ -20,8 +20,8 @@ routes clean, and sign-off finds nothing in routing, LVS, DRC or IR drop
 (VDD 1.74%, VSS 1.88%); slack, clocks and slew stay open, chiefly because the
 routed tree clocks the east block's registers up to 150 ps after the ring's
 mean (runs/ring_pass3.rst). The flow has since changed the top's clock tree
-and gated its scan outputs, and its fourth pass did not finish detailed
-routing (runs/ring_pass4.rst).
+and gated its scan outputs, and its fourth pass did not route clean (337
+violations, all beside the east block's pin wall; runs/ring_pass4.rst).
 
 ## Targets and results
 
@@ -127,14 +127,15 @@ run records in `runs/` give the diagnosis.
   1,099 ps to 988 to 1,013 ps), and a clock ECO on the routed database is
   written and tried up to its reroute (runs/ring_pass4.rst); neither has a
   routed result yet.
-- Top routing with this flow: the fourth pass's detailed route did not
-  converge (238 violations after 17 iterations, then 2,015), while the
-  third pass's reached 0 in 17 (runs/ring_pass4.rst). So `make` does not
-  rebuild the third pass's layout as it stands: that came from the flow of
-  commit f50f9e4, and it stays the top's last routed, signed-off layout.
-  Next: find where the violations gather (the run's DRC report) and whether
-  the clock units' delay buffers and long hoisted wires in the east block
-  cause them.
+- Top routing with this flow: the fourth pass's detailed route ended with
+  337 violations after 20 iterations, all 264 DRC markers in the east
+  block's rows just above the south pin wall (x = 1,100 to 1,123 um), while
+  the third pass's reached 0 in 17 (runs/ring_pass4.rst). So `make` does
+  not rebuild the third pass's layout as it stands: that came from the flow
+  of commit f50f9e4, and it stays the top's last routed, signed-off layout.
+  Next: trace which cells crowd that corner (the clock units' delay
+  buffers, the `scan_en` and `ctl_clk` trees, the port buffers) and keep
+  them out of the rows beside the pin wall.
 - Top setup: `scan_out` from stop 0 in func (-248.1 ps in the third pass).
   The flow now gates every `scan_out` with `scan_en`, so func and mbist have
   no path to it; not yet seen on a routed top. Into stop 2 on the stop's
