@@ -39,7 +39,28 @@ proc iterm_x {iterm} {
 # Trunk
 # The clock enters among the south pins at the east end and is carried along the strip to the middle of the
 # stop row. From there it splits three times, so every stop's tap sees the same wire (about 470 um) and the
-# same seven buffers, and neighbours see no skew on their ring hop. Buffers stand at most about 140 um apart.
+# same buffers, and neighbours see no skew on their ring hop.
+#
+# Buffers stand at most trunk_step apart. At 140 um (the fourth pass) each trunk net carried about 280 um of
+# M4, and the routed, extracted segments towards the east block took 136 to 147 ps where the placement estimate
+# had 83 to 88 ps (24 ohm/um and 0.22 fF/um extracted, against the estimate's 19.3 and 0.17); the east group,
+# balanced on the estimate, was clocked 126 to 151 ps after the ring's mean once routed (runs/ring_pass4.rst).
+# A wire's delay grows with the square of its length, so at half the spacing the wires' share, and with it the
+# estimate's error, is about halved.
+set trunk_step 70.0
+
+# Repeaters from x_from to x_to along the trunk, the last one at x_to; returns the net it drives
+proc trunk_run {prefix x_from x_to input} {
+  global trunk_master trunk_step trunk_y
+  set count [expr {max(1, int(ceil(abs($x_to - $x_from) / $trunk_step)))}]
+  set net $input
+  for {set index 1} {$index < $count} {incr index} {
+    set x [expr {$x_from + ($x_to - $x_from) * $index / $count}]
+    set net [clock_buffer ${prefix}_repeater$index $trunk_master $x $trunk_y $net]
+  }
+  return [clock_buffer $prefix $trunk_master $x_to $trunk_y $net]
+}
+
 set strip_top [expr {[lindex [[$block findInst u_stop0] getLocation] 1] / double($dbu)}]
 set trunk_y [expr {$strip_top / 2}]
 set tap_y [expr {$strip_top - 3.0}]
@@ -56,7 +77,7 @@ set a_x [expr {([lindex $b_x 0] + [lindex $b_x 1]) / 2}]
 
 set pin_x [iterm_x [lindex [[lindex [$clock_net getBTerms] 0] getBPins] 0]]
 set root_net [clock_buffer clktrunk_root $trunk_master $pin_x 1.0 $clock_net]
-set feed_count [expr {int(ceil(($pin_x - $a_x) / 140.0))}]
+set feed_count [expr {int(ceil(($pin_x - $a_x) / $trunk_step))}]
 set feed_net $root_net
 for {set index 1} {$index < $feed_count} {incr index} {
   set x [expr {$pin_x - ($pin_x - $a_x) * $index / $feed_count}]
@@ -66,12 +87,10 @@ set a_net [clock_buffer clktrunk_a $trunk_master $a_x $trunk_y $feed_net]
 
 set tap_nets {}
 for {set half 0} {$half < 2} {incr half} {
-  set x [lindex $b_x $half]
-  set repeater_net [clock_buffer clktrunk_b${half}_repeater $trunk_master [expr {($a_x + $x) / 2}] $trunk_y $a_net]
-  set b_net [clock_buffer clktrunk_b$half $trunk_master $x $trunk_y $repeater_net]
+  set b_net [trunk_run clktrunk_b$half $a_x [lindex $b_x $half] $a_net]
   for {set quarter 0} {$quarter < 2} {incr quarter} {
     set pair [expr {2 * $half + $quarter}]
-    set c_net [clock_buffer clktrunk_c$pair $trunk_master [lindex $c_x $pair] $trunk_y $b_net]
+    set c_net [trunk_run clktrunk_c$pair [lindex $b_x $half] [lindex $c_x $pair] $b_net]
     dict set tap_nets c$pair $c_net
     for {set side 0} {$side < 2} {incr side} {
       set stop [expr {2 * $pair + $side}]
@@ -175,6 +194,110 @@ global_connect
 
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets { $net getName }] " "] \
   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
+detailed_placement -max_displacement {40 30}
+
+# Long leaf nets
+# In the third pass 98 register clock pins read over the 60 ps limit at the typical corner (worst 289 ps), at
+# the gateway's egress entries: placement puts part of each entry's registers in the strip west of the east
+# block (x = 945 to 1,000 um) and the rest in the block (about 1,080 um), and the builder's leaf nets there
+# spanned 100 to 176 um with 5 to 8 sinks. Holding its clusters to 30 um across (-sink_clustering_max_diameter
+# 30, -distance_between_buffers 60) left the same 22 leaf nets over 60 um in a trial. So the sinks of a leaf net
+# longer than 60 um are cut into clusters at most 30 um across, each with a buffer of its own at its centre,
+# driven from the leaf net; the units' balance below then counts the extra buffer. Most of those nets' sinks
+# lay within 40 um of each other, with the builder's leaf buffer about 100 um away in the block: a leaf buffer
+# more than 30 um from its sinks' centre moves there.
+proc split_long_leaves {limit diameter} {
+  global trunk_master
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$diameter * $dbu}]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks [lmap iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { set iterm } else { continue }
+    }]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set points [lmap iterm $sinks { lrange [$iterm getAvgXY] 1 2 }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span > $limit} {
+      lappend leaves [list $net $sinks $points]
+      continue
+    }
+    # A compact leaf whose buffer stands away from it: the buffer moves to the sinks' centre
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$driver getAvgXY] ok dx dy
+    if {abs($dx - $cx) + abs($dy - $cy) > $reach} {
+      set buffer [$driver getInst]
+      $buffer setLocation $cx $cy
+      puts [format "ring: leaf buffer %s moved %.0f um to its %d sinks" [$buffer getName] \
+        [expr {(abs($dx - $cx) + abs($dy - $cy)) / double($dbu)}] [llength $sinks]]
+      incr ::leaf_moves
+    }
+  }
+  set added 0
+  foreach leaf $leaves {
+    lassign $leaf net sinks points
+    # Greedy in x: a cluster closes when the next sink lies over the diameter from its first one in x or
+    # from its lowest or highest one in y
+    set order [lsort -integer -indices -index 0 [lmap point $points { list [lindex $point 0] }]]
+    set clusters {}
+    set cluster {}
+    foreach index $order {
+      lassign [lindex $points $index] x y
+      if {[llength $cluster]} {
+        set first [lindex $points [lindex $cluster 0]]
+        set cys [lmap member $cluster { lindex $points $member 1 }]
+        if {$x - [lindex $first 0] > $reach || [tcl::mathfunc::max $y {*}$cys] - [tcl::mathfunc::min $y {*}$cys] > $reach} {
+          lappend clusters $cluster
+          set cluster {}
+        }
+      }
+      lappend cluster $index
+    }
+    lappend clusters $cluster
+    if {[llength $clusters] < 2} {
+      continue
+    }
+    set part 0
+    foreach cluster $clusters {
+      set cx [expr {round([tcl::mathop::+ {*}[lmap member $cluster { lindex $points $member 0 }]] / double([llength $cluster]))}]
+      set cy [expr {round([tcl::mathop::+ {*}[lmap member $cluster { lindex $points $member 1 }]] / double([llength $cluster]))}]
+      set name clkleaf_[$net getName]_$part
+      regsub -all {[^A-Za-z0-9_]} $name _ name
+      set buffer [odb::dbInst_create $block $trunk_master $name]
+      [$buffer findITerm A] connect $net
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm Y] connect $output
+      foreach member $cluster {
+        set iterm [lindex $sinks $member]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      incr part
+      incr added
+    }
+    puts [format "ring: leaf net %s, %d sinks, cut into %d clusters" [$net getName] [llength $sinks] [llength $clusters]]
+  }
+  return $added
+}
+set ::leaf_moves 0
+puts "ring: [split_long_leaves 60.0 30.0] leaf buffers added, $::leaf_moves moved"
 detailed_placement -max_displacement {40 30}
 
 # Balance
