@@ -1575,6 +1575,20 @@ module hwq_tb;
     reg_expect(2, REG_ERRORS, 32'd12, '1, "ERRORS after twelve rejected writes");
     reg_write_word(2, 4 * 7, '0);
 
+    // Rejected writes past 2,048
+    for (int i = 0; i < 2050; i++) begin
+      if (i % 2 == 0) begin
+        reg_write_word(0, 4 * 5, queue_config_word(1'b1, 0, 10 + i % 6, 1, 1));
+      end else begin
+        reg_write_word(0, REG_HANDLES + 4 * 5, handle_config_word(1'b1, 1, 1, 10 + i % 6));
+      end
+    end
+    reg_expect(0, REG_ERRORS, 32'd2050, '1, "ERRORS of stop 0 after 2,050 rejected writes");
+    reg_expect_model(0, 4 * 5, "QUEUE_CONFIG 5 of stop 0 after rejected writes");
+    reg_expect_model(0, REG_HANDLES + 4 * 5, "HANDLE_CONFIG 5 of stop 0 after rejected writes");
+    reg_write_word(0, REG_ERRORS, 32'h0000_0800);
+    reg_expect(0, REG_ERRORS, '0, '1, "ERRORS of stop 0 after a clear");
+
     // One rejected write of each kind in every other stop
     for (int t = 0; t < STOPS; t++) begin
       if (t != 2) begin
