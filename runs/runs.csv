@@ -50,3 +50,5 @@ ring_pass4a_grt,hwq_ring,global route and repair,-67.7,-1588.8,-53.9,0,,,"clock 
 ring_pass4a_route,hwq_ring,detailed route,,,,,1083,,"stopped after 10 iterations: 12,729 down to 1,083 violations, 4 to 7 min an iteration"
 ring_pass4b_grt,hwq_ring,global route and repair,-108.9,-1613.4,-38.8,0,,,"clock units, scan output gates at the chain ends, third pass's margins (59 buffers, 401 hold buffers)"
 ring_pass4b_route,hwq_ring,detailed route,,,,,264,,"not converged: 11,660 down to 238 after 17 iterations, 2,015 after the 18th, 337 after the 20th; all 264 DRC markers at x = 1,100 to 1,123 um, y = 5 to 10 um"
+stop_eco4a_fix,hwq_stop,post-ECO fix stage,,,10.0,,1746344,,"separate session after the third ECO: 1 slow net split, 173 hold buffers, then the router took the kept wires for obstacles (6,620 connectivity errors); not landed"
+stop_eco4b,hwq_stop,ECO with a post-route round,-7.6,,-9.75,,0,,"first reroute clean, then 167 hold and 37 slew buffers and a second full route (0 violations) that stopped with DRT-0206 on a renamed net; no database written, the third ECO stands"
