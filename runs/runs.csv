@@ -52,3 +52,6 @@ ring_pass4b_grt,hwq_ring,global route and repair,-108.9,-1613.4,-38.8,0,,,"clock
 ring_pass4b_route,hwq_ring,detailed route,,,,,264,,"not converged: 11,660 down to 238 after 17 iterations, 2,015 after the 18th, 337 after the 20th; all 264 DRC markers at x = 1,100 to 1,123 um, y = 5 to 10 um"
 stop_eco4a_fix,hwq_stop,post-ECO fix stage,,,10.0,,1746344,,"separate session after the third ECO: 1 slow net split, 173 hold buffers, then the router took the kept wires for obstacles (6,620 connectivity errors); not landed"
 stop_eco4b,hwq_stop,ECO with a post-route round,-7.6,,-9.75,,0,,"first reroute clean, then 167 hold and 37 slew buffers and a second full route (0 violations) that stopped with DRT-0206 on a renamed net; no database written, the third ECO stands"
+ring_pass5_grt,hwq_ring,global route and repair,-37.1,-243.7,-65.9,0,,,"trunk buffers every 70 um, leaf buffers moved to their sinks; 71 buffers, 236 hold buffers"
+ring_pass5_route,hwq_ring,detailed route,,,,,0,,"16 iterations, 45.4 min at 12 threads"
+ring_pass5_signoff,hwq_ring,sign-off,-151.1,,-14.9,,0,3276,"SIGNOFF OPEN, 24 passed; port skew 79.9 ps, 1 clock pin at 64.5 ps, 266 slew pins (110 at gated scan outputs); recorded"

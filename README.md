@@ -8,20 +8,19 @@ with eight 128x64 SRAMs) sit in one row of a strip about 11:1, and the top
 the register port. The target is ASAP7 at 1.0 GHz at the slow corner (SS,
 0.63 V, 100 C).
 
-![The routed top of the third pass: eight stops in a row, the south strip, the east block and the M9 straps](runs/hwq_ring.png)
+![The routed top of the fifth pass: eight stops in a row, the south strip, the east block and the M9 straps](runs/hwq_ring.png)
 
 **Status: not signed off.** Both levels are built from synthesis to GDS by
 `make` (the stop with its chained ECO, the top on the stop's views), and the
 RTL is frozen. The stop's full `signoff` run after its third ECO ends in
 SIGNOFF OPEN: 25 checks pass, setup passes in every mode, and hold (-9.82 ps
 at two scan inputs) and slew (one pin) stand in `signoff/pending`
-(runs/stop_eco3.rst). The top's last routed layout is its third pass: it
-routes clean, and sign-off finds nothing in routing, LVS, DRC or IR drop
-(VDD 1.74%, VSS 1.88%); slack, clocks and slew stay open, chiefly because the
-routed tree clocks the east block's registers up to 150 ps after the ring's
-mean (runs/ring_pass3.rst). The flow has since changed the top's clock tree
-and gated its scan outputs, and its fourth pass did not route clean (337
-violations, all beside the east block's pin wall; runs/ring_pass4.rst).
+(runs/stop_eco3.rst). The top's fifth pass, built by the committed flow,
+routes clean, and its full `signoff` run ends in SIGNOFF OPEN with 24 checks
+passing, routing, LVS, DRC and IR drop (VDD 1.74%, VSS 1.88%) among them.
+Slack, clocks and slew stay open: port register skew 79.9 ps against 50 ps,
+setup -151.1 ps and hold -14.9 ps, and 266 pins over the slew limit, 110 of
+them at the gated scan outputs (runs/ring_pass5.rst).
 
 ## Targets and results
 
@@ -45,21 +44,21 @@ violations, all beside the east block's pin wall; runs/ring_pass4.rst).
 | Stop static IR drop | 0.75% | 0.42% | stop `signoff`, runs/stop_ir.rst |
 | Stop DRC, LVS, routing, equivalence, gate-level bench | clean, pass | clean, pass | stop `signoff` |
 | SLVT share | at most 35% of cells | stop 11.4% (third ECO, final stage), top 17.7%, all 11.4% (third pass with the stop's second ECO) | `scripts/check_targets.tcl`, stop final log |
-| Top setup and hold, extracted, with the stops' views | no negative slack | setup -248.1 ps at `scan_out`, -95.2 ps into stop 2 on its view (func, mbist); hold -63.8 ps on `noc_in_data` at the fast corner; shift passes (pending) | top `signoff`, runs/ring_pass3.rst |
+| Top setup and hold, extracted, with the stops' views | no negative slack | setup -130.8 ps (func, into stop 0's `cfg_req_valid`, and the NoC inputs) and -151.1 ps (mbist) at the slow corner; hold -11.9 ps on `noc_in_data` at the fast corner, -14.9 ps in shift into stop 7, -7.4 ps at one MBIST scan input (pending) | top `signoff`, runs/ring_pass5.rst |
 | Flat timing, every mode, slow and fast | no negative slack | third pass, func slow: setup -263.3 ps (`scan_out`), hold -20.2 ps; second pass: fast hold -50.2 ps (`noc_in_data`), shift setup -28.8 ps (`rst_n` to stop 0), shift hold -38.7 ps | `scripts/flat_timing.tcl`, runs/ring_pass3.rst, runs/ring_pass2.rst |
 | Functional SRAM setup slack, 64 macros | at least 50 ps | func: 69.7 ps flat (the stop after its third ECO in the third pass's top; all 64 macros), 63.7 ps stop alone; mbist 189.9 ps (second pass) | `scripts/sram_slack.tcl`, runs/stop_eco3.rst |
-| Top routing, DRC, LVS | clean | clean: 0 router violations; no DRC marker in the 249 of 1,243 windows that sign-off drew | top `signoff`, runs/ring_pass3.rst |
+| Top routing, DRC, LVS | clean | clean: 0 router violations; no DRC marker in the 249 of 1,243 windows that sign-off drew | top `signoff`, runs/ring_pass5.rst |
 | Top static IR drop, and summed with the stop's | 2.25%, 3% summed | VDD 1.74%, VSS 1.88%; summed VDD 2.07%, VSS 2.29% (third pass) | top `signoff`, runs/ring_pass3.rst, `scripts/check_targets.tcl` |
-| Top port register skew, clock-pin slew | 50 ps, 60 ps | 150.7 ps, 289 ps (pending) | top `signoff`, runs/ring_pass3.rst |
+| Top port register skew, clock-pin slew | 50 ps, 60 ps | 79.9 ps, 64.5 ps at one pin (pending) | top `signoff`, runs/ring_pass5.rst |
 | Scan shift on the final netlists | every chain | 68 top chains and 8 stop chains pass (the stop after its third ECO in the third pass's top) | `scripts/scan_shift.sh`, runs/stop_eco3.rst |
 
 The stop's figures are from its full `signoff` run on the final database
-after its third ECO (runs/stop_eco3.rst). The top's are from its full
-`signoff` run on the final database of its third pass, built by the flow of
-commit f50f9e4 on the stop's views after its second ECO and recorded in
-runs/signoff.csv (runs/ring_pass3.rst), except where the row names the second
-pass, whose project checks on both levels' sign-off outputs are in
-runs/ring_pass2.rst and were not all run again on the third.
+after its third ECO (runs/stop_eco3.rst). The top's sign-off figures are from
+its full `signoff` run on the final database of its fifth pass, built by the
+committed flow on those stop views and recorded in runs/signoff.csv
+(runs/ring_pass5.rst). Rows that name the third or second pass give project
+checks that were not run again on the fifth (runs/ring_pass3.rst,
+runs/ring_pass2.rst).
 
 ## Running it
 
