@@ -15,6 +15,7 @@ BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 LATCH = re.compile(r"^D[HL]Lx")
+AND_GATE = re.compile(r"^AND2x")
 
 
 MODULES = {}
@@ -140,8 +141,31 @@ def pin_net(module, instance, pin, index=0):
     return bits[len(bits) - 1 - index]
 
 
+def driven_from_port(module, net, port, depth=0):
+    """True when only buffers and assigns lie between the input port and the net."""
+    if net == port:
+        return True
+    if depth > 64:
+        return False
+    if not hasattr(module, "drivers"):
+        module.drivers = {}
+        for instance, (master, pins) in module.instances.items():
+            for bit in pins.get("Y", []):
+                module.drivers[bit] = instance
+        module.alias_sources = {}
+        for source, targets in module.aliases.items():
+            for target in targets:
+                module.alias_sources[target] = source
+    if net in module.alias_sources:
+        return driven_from_port(module, module.alias_sources[net], port, depth + 1)
+    instance = module.drivers.get(net)
+    if instance is None or not BUFFER.match(module.instances[instance][0]):
+        return False
+    return driven_from_port(module, pin_net(module, instance, "A"), port, depth + 1)
+
+
 def scan_sinks(module, net, inverted, seen):
-    """Scan inputs reached from a net through buffers, inverters and assigns."""
+    """Scan inputs reached from a net through buffers, inverters, assigns and scan_en gates."""
     if net in seen:
         return []
     seen.add(net)
@@ -157,6 +181,12 @@ def scan_sinks(module, net, inverted, seen):
             output = pin_net(module, instance, "Y")
             if output:
                 sinks.extend(scan_sinks(module, output, inverted ^ bool(INVERTER.match(master)), seen))
+        elif pin in ("A", "B") and AND_GATE.match(master):
+            # A scan output gated by the scan enable passes the chain while shifting
+            other = pin_net(module, instance, "B" if pin == "A" else "A")
+            output = pin_net(module, instance, "Y")
+            if output and other and driven_from_port(module, other, "scan_en"):
+                sinks.extend(scan_sinks(module, output, inverted, seen))
         elif pin == "SI" and SCAN_FLOP.match(master):
             sinks.append(("flop", instance, inverted))
         elif pin == "D" and LATCH.match(master):
