@@ -29,9 +29,9 @@ them at the gated scan outputs (runs/ring_pass5.rst).
 | Sustained rate, lowest stop, writes and reads per 100 cycles | at least 66.66 | 70.83 | bench `test=workload` |
 | Write latency, handshake to the read that returns it | at most 20 | 15 | bench `test=latency` |
 | Read latency | at most 4 | 4 | bench `test=latency` |
-| MBIST, all 64 macros in parallel | under 4,000 cycles | 1,286 | bench `test=mbist`; gate level on the third pass's top with the stop after its third ECO, `scripts/gate_mbist.sh` |
+| MBIST, all 64 macros in parallel | under 4,000 cycles | 1,286 | bench `test=mbist`; gate level on the fifth pass's top with the stop after its third ECO, `scripts/gate_mbist.sh` |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
-| Mutants, stop and top | 26 of 30, 14 of 20 | stop 27 and 20, top 29 and 20 | `signoff --only mutants`; survivors in Open items |
+| Mutants, stop and top | 26 of 30, 14 of 20 | stop 28 and 20, top 29 and 20 | `signoff --only mutants`; survivors in Open items |
 | Stop cells (plan about 22,000) | size check 1.5 x 44,000 | 22,226 synthesized, 29,579 routed | runs/sizing.rst, runs/stop_eco3.rst |
 | Top flops (four chains of 700) | at most 2,800 | 2,790 | top synthesis, runs/ring_stop_view.rst |
 | Scan chains | at most 700 flops | stop 8 x 601, top 698, 698, 698, 696 | runs/stop_q28_place.rst, top placement log |
@@ -43,14 +43,14 @@ them at the gated scan outputs (runs/ring_pass5.rst).
 | Stop clock-pin slew, port register skew | 60 ps, 50 ps | 43.7 ps, 33.5 ps | stop `signoff` |
 | Stop static IR drop | 0.75% | 0.42% | stop `signoff`, runs/stop_ir.rst |
 | Stop DRC, LVS, routing, equivalence, gate-level bench | clean, pass | clean, pass | stop `signoff` |
-| SLVT share | at most 35% of cells | stop 11.4% (third ECO, final stage), top 17.7%, all 11.4% (third pass with the stop's second ECO) | `scripts/check_targets.tcl`, stop final log |
+| SLVT share | at most 35% of cells | stop 11.4%, top 16.3%, all 11.8% (fifth pass with the stop after its third ECO) | `scripts/check_targets.tcl` |
 | Top setup and hold, extracted, with the stops' views | no negative slack | setup -130.8 ps (func, into stop 0's `cfg_req_valid`, and the NoC inputs) and -151.1 ps (mbist) at the slow corner; hold -11.9 ps on `noc_in_data` at the fast corner, -14.9 ps in shift into stop 7, -7.4 ps at one MBIST scan input (pending) | top `signoff`, runs/ring_pass5.rst |
-| Flat timing, every mode, slow and fast | no negative slack | third pass, func slow: setup -263.3 ps (`scan_out`), hold -20.2 ps; second pass: fast hold -50.2 ps (`noc_in_data`), shift setup -28.8 ps (`rst_n` to stop 0), shift hold -38.7 ps | `scripts/flat_timing.tcl`, runs/ring_pass3.rst, runs/ring_pass2.rst |
-| Functional SRAM setup slack, 64 macros | at least 50 ps | func: 69.7 ps flat (the stop after its third ECO in the third pass's top; all 64 macros), 63.7 ps stop alone; mbist 189.9 ps (second pass) | `scripts/sram_slack.tcl`, runs/stop_eco3.rst |
+| Flat timing, every mode, slow and fast | no negative slack | fifth pass: setup -146.4 ps (func) and -151.7 ps (mbist) at the slow corner, into stop 0's configuration request; hold -30.8 ps at the fast corner (`client_rsp_ready[7]` into stop 7, 357 endpoints), -27.6 ps in shift, -3.6 ps at the slow corner; shift setup passes | `scripts/flat_timing.tcl`, runs/ring_pass5.rst |
+| Functional SRAM setup slack, 64 macros | at least 50 ps | func: 69.7 ps flat (fifth pass, all 64 macros), 63.7 ps stop alone; mbist 189.7 ps flat | `scripts/sram_slack.tcl`, runs/ring_pass5.rst |
 | Top routing, DRC, LVS | clean | clean: 0 router violations; no DRC marker in the 249 of 1,243 windows that sign-off drew | top `signoff`, runs/ring_pass5.rst |
-| Top static IR drop, and summed with the stop's | 2.25%, 3% summed | VDD 1.74%, VSS 1.88%; summed VDD 2.07%, VSS 2.29% (third pass) | top `signoff`, runs/ring_pass3.rst, `scripts/check_targets.tcl` |
+| Top static IR drop, and summed with the stop's | 2.25%, 3% summed | VDD 1.74%, VSS 1.88%; summed VDD 2.05%, VSS 2.30% (fifth pass) | top `signoff`, `scripts/check_targets.tcl`, runs/ring_pass5.rst |
 | Top port register skew, clock-pin slew | 50 ps, 60 ps | 79.9 ps, 64.5 ps at one pin (pending) | top `signoff`, runs/ring_pass5.rst |
-| Scan shift on the final netlists | every chain | 68 top chains and 8 stop chains pass (the stop after its third ECO in the third pass's top) | `scripts/scan_shift.sh`, runs/stop_eco3.rst |
+| Scan shift on the final netlists | every chain | 68 top chains and 8 stop chains pass (fifth pass, the stop after its third ECO) | `scripts/scan_shift.sh`, runs/ring_pass5.rst |
 
 The stop's figures are from its full `signoff` run on the final database
 after its third ECO (runs/stop_eco3.rst). The top's sign-off figures are from
@@ -58,7 +58,11 @@ its full `signoff` run on the final database of its fifth pass, built by the
 committed flow on those stop views and recorded in runs/signoff.csv
 (runs/ring_pass5.rst). Rows that name the third or second pass give project
 checks that were not run again on the fifth (runs/ring_pass3.rst,
-runs/ring_pass2.rst).
+runs/ring_pass2.rst). The project checks of `make signoff`
+(`scripts/own_checks.sh`) ran on the fifth pass: 13 passed and 11 failed
+(the six flat timing runs, four port-clock runs, and the scan shift, whose
+chain tracer stopped at the new scan-output gates; after the tracer's fix
+the scan shift passes when run alone).
 
 ## Running it
 
@@ -116,44 +120,45 @@ and, for the protocol models, rumur.
 Every miss below also stands in `signoff/pending` with its figure, and the
 run records in `runs/` give the diagnosis.
 
-- Top clock: in the third pass the east group (2,034 registers, most of the
-  port registers) met its target at the tree stage, but the routed tree
-  clocks it 126 to 151 ps after the ring's mean at every corner: port
-  register skew 150.7 ps (50 ps limit), 98 clock pins over 60 ps at the
-  typical corner (worst 289 ps), NoC input hold -63.8 ps at the fast corner
-  (runs/ring_pass3.rst). The flow now balances every clock gate's tree inside
-  a group (at the tree stage the east group's units went from 855 to
-  1,099 ps to 988 to 1,013 ps), and a clock ECO on the routed database is
-  written and tried up to its reroute (runs/ring_pass4.rst); neither has a
-  routed result yet.
-- Top routing with this flow: the fourth pass's detailed route ended with
-  337 violations after 20 iterations, all 264 DRC markers in the east
-  block's rows just above the south pin wall (x = 1,100 to 1,123 um), while
-  the third pass's reached 0 in 17 (runs/ring_pass4.rst). So `make` does
-  not rebuild the third pass's layout as it stands: that came from the flow
-  of commit f50f9e4, and it stays the top's last routed, signed-off layout.
-  Next: trace which cells crowd that corner (the clock units' delay
-  buffers, the `scan_en` and `ctl_clk` trees, the port buffers) and keep
-  them out of the rows beside the pin wall.
-- Top setup: `scan_out` from stop 0 in func (-248.1 ps in the third pass).
-  The flow now gates every `scan_out` with `scan_en`, so func and mbist have
-  no path to it; not yet seen on a routed top. Into stop 2 on the stop's
-  timing view, -95.2 ps.
+- Top clock: the fifth pass's trunk (a buffer every 70 um) and leaf
+  buffers (moved to their sinks) took port register skew from 150.7 ps to
+  79.9 ps and the clock pins over 60 ps from 98 to 1 (64.5 ps), against
+  limits of 50 ps and 60 ps (runs/ring_pass5.rst). Once routed, the trunk's
+  west end still arrives 44 ps before its east end, and the NoC input
+  registers sit late at the fast corner, where their wire-heavy tree does
+  not speed up with the cells.
+- Top NoC inputs: hold at the fast corner needs up to ten buffers on each
+  `noc_in_data` path, which then miss setup at the slow corner (-120.4 ps at
+  `noc_in_data[41]`); hold still misses by 11.9 ps. Both follow from the
+  port registers' corner-dependent skew above.
+- Top setup at the slow corner: -130.8 ps in func (stop 0's
+  `cfg_req_valid` from the configuration bus, about 1,000 um) and
+  -151.1 ps in mbist (`u_mbist.element[1]` to `u_mbist.bist_cmd_read`).
+  The gated scan outputs have no functional path any more.
+- Top slew: 266 pins over 320 ps. 110 are the 68 gated scan outputs, whose
+  AND gate stands at its chain's end up to 978 um from the pin and was never
+  buffered, since the functional SDC holds `scan_en` at 0 while the
+  resizer runs; the other 156 are routed wires longer than the global
+  route's estimate, which no stage repairs after routing.
 - Stop: hold -9.82 ps at two scan inputs at the fast corner after the third
   ECO's reroute, and one pin at 374.7 ps against 320 ps of slew
-  (runs/stop_eco3.rst). Next: one more ECO round on these three nets.
-- Flat timing in shift: `rst_n` reaches stop 0's reset synchronizer 28.8 ps
-  over its 1,000 ps bound at the slow corner.
-- Hold into stop 7 at the fast corner, -24.7 ps flat; its tap arrives about
-  30 ps after the others.
-- 132 pins over 320 ps in the top (worst 871 ps at a gateway station ring
-  register, and 597 ps where the answer group's delay chain drives its
-  cloned root buffer 223 um away), and 2,184 client ports without a buffer
-  (the plan abuts them on the stop pins). Client outputs are left out of
-  the top's hold repair, and `client_rsp_data` misses hold by up to 6.9 ps.
+  (runs/stop_eco3.rst). Two attempts at these three nets failed
+  (runs/stop_eco4.rst): a separate fix session's router took the kept
+  wires for obstacles, and a second route inside the ECO's session routed
+  every net again and stopped on a net renamed between the two routes.
+  Next: name the `scan_mode` tree's nets apart from their buffers when
+  they are made, and give the hold repair a margin for the reroute (the
+  largest change seen is 28 ps).
+- Hold into the stops at the fast corner, flat: -30.8 ps from
+  `client_rsp_ready[7]` into stop 7's client port (357 endpoints in func,
+  223 in shift). The client ports are left out of the top's hold repair,
+  since they lie on the stops' pins.
+- 2,184 client ports without a buffer (the plan abuts them on the stop
+  pins), and the 68 gated scan outputs driven by their AND gates. Client
+  outputs are left out of the top's hold repair.
 - Sign-off's parasitics check counts the 2,184 abutted client nets as
   unannotated, since they have no wire at the top (a `tool:` row, tried
-  again with signoff 1.6d); the flat timing script accepts exactly those
+  again with signoff 1.6d on the fifth pass); the flat timing script accepts exactly those
   nets and requires all others, and fails when one other net lacks its
   parasitics.
 - The top's timing with the stop's Liberty views is pessimistic at the stop
@@ -162,8 +167,8 @@ run records in `runs/` give the diagnosis.
   count.
 - Mutant survivors: stop 7 and 20 and top 15 are equivalent while
   `bist_mode` is static (the capture register only reloads its own value,
-  and extra macro reads are never captured); stop 12 is bit 11 of the
-  rejected-write counter, which needs 2,048 rejected writes, and has no test
-  yet.
+  and extra macro reads are never captured). Stop 12 (bit 11 of the
+  rejected-write counter) is now caught by the registers run, which makes
+  2,050 rejected writes.
 - The top's placement and tree stages still name buffers and their nets
-  alike; the final stage renames the nets (373 in this pass).
+  alike; the final stage renames the nets (532 in the fifth pass).
