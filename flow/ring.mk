@@ -111,8 +111,9 @@ ring-final: ring-route
 	  $(MAKE) --no-print-directory -f flow/ring.mk ring-gds RING_STOP_GDS="$(RING_STOP_GDS)"
 
 # Clock ECO on the routed top (flow/ring/clock_eco.tcl): measures the routed clock arrivals, adds delay chains,
-# repairs slew, setup and hold on extracted wires and routes the signal nets again. Not yet chained ahead of the
-# final stage: its reroute has not been run, and the final stage reads the detailed route's database.
+# repairs slew, setup and hold on extracted wires and routes the signal nets again. Not chained ahead of the
+# final stage: on the fifth pass its reroute still had 3,764 violations after 5 iterations, where the detailed
+# route had 394 (runs/ring_pass5.rst), and the final stage reads the detailed route's database.
 ring-clock-eco: ring-route
 	@$(RING_STAGE) $(RING_BUILD)/clock_eco.hash $(RING_BUILD)/logs/clock_eco.log $(RING_ROUTE_ODB) flow/ring/clock_eco.tcl \
 	  flow/ring/clock_units.tcl $(RING_CORNER_TCL) -- \

@@ -146,3 +146,55 @@ folder) measured the stops' registers at 1,137.2 to 1,181.2 ps, ``u_return2``
 at 1,100.4 ps and the MBIST group at 1,217.4 ps (70 entries, slow corner,
 extracted), so the trunk's west end still arrives 44 ps before its east end
 once routed.
+
+Project checks
+--------------
+
+``scripts/own_checks.sh`` on both levels' sign-off outputs (the stop after
+its third ECO): 13 passed, 11 failed.
+
+====================  ===================================================
+Check                 Fifth pass
+====================  ===================================================
+flat timing, slow     setup -146.4 ps func, -151.7 ps mbist, from
+                      ``u_cfg_bus.stop_req_valid[0]`` into stop 0's request
+                      gate enable (442 endpoints); hold -3.6 ps
+                      (``u_mbist.cycles[6]`` SI); shift setup passes
+flat timing, fast     hold -30.8 ps from ``client_rsp_ready[7]`` into stop
+                      7's client port (357 endpoints), -27.6 ps in shift
+SRAM slack, slow      func 69.7 ps flat on all 64 macros (63.7 ps stop
+                      alone), mbist 189.7 ps: pass
+port clocks           72.0 ps (slow) and 80.1 ps (fast) off the mean
+                      against 50 ps in func and mbist; shift passes
+SLVT, summed IR       stop 11.4%, top 16.3%, all 11.8%; VDD 2.05%, VSS
+                      2.30% (3%): pass
+gate-level MBIST      1,286 cycles, all 64 macros pass, and a fault flags
+                      its macro alone
+scan shift            failed: the chain tracer stopped at the new gate
+                      between a chain's end and its ``scan_out`` pin
+====================  ===================================================
+
+The tracer (scripts/scan_shift.py) now passes through an AND gate whose
+other input comes from the ``scan_en`` port through buffers only. Run
+alone on the same netlists, the scan shift passes: 8 stop chains (801
+shifts) and 68 top chains (898 shifts). With the gate's other input moved
+to ``bist_mode`` in a copy of the top's netlist, the tracer fails at chain 0
+after 601 flops, as it should.
+
+Clock ECO after the route
+-------------------------
+
+flow/ring/clock_eco.tcl was then chained after the detailed route and run on
+this pass's routed database, with two changes: its slew repair lifts the case
+on ``scan_en`` (with ``bist_mode`` and ``scan_mode``) so that the gated scan
+outputs' wires get repeaters, and its legalization reaches 3,000 sites and
+400 rows, since in its first try two of those repeaters found no site within
+the default 27 um (DPL-0036 on ``wire18989`` and ``wire18977``). It added
+104 delay buffers ahead of 68 clock inputs (the MBIST group, latest at
+1,217.4 ps, set the target), 222 slew buffers and 607 hold buffers, and left
+setup at -67.6 ps and hold at -39.0 ps on the extracted wires, with 2,085
+cells new or resized. Its reroute of all 18,997 signal nets had 18,921,
+7,700, 6,268, 3,881 and 3,764 violations after its first five iterations
+(about 45 minutes; the detailed route had 394 after as many), and was
+stopped. The stage stays out of the chain, and the fifth pass's routed
+database is the one signed off above.

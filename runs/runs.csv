@@ -55,3 +55,4 @@ stop_eco4b,hwq_stop,ECO with a post-route round,-7.6,,-9.75,,0,,"first reroute c
 ring_pass5_grt,hwq_ring,global route and repair,-37.1,-243.7,-65.9,0,,,"trunk buffers every 70 um, leaf buffers moved to their sinks; 71 buffers, 236 hold buffers"
 ring_pass5_route,hwq_ring,detailed route,,,,,0,,"16 iterations, 45.4 min at 12 threads"
 ring_pass5_signoff,hwq_ring,sign-off,-151.1,,-14.9,,0,3276,"SIGNOFF OPEN, 24 passed; port skew 79.9 ps, 1 clock pin at 64.5 ps, 266 slew pins (110 at gated scan outputs); recorded"
+ring_pass5_clock_eco,hwq_ring,clock ECO and reroute,-67.6,,-39.0,,3764,,"104 delay, 222 slew and 607 hold buffers on the extracted fifth pass; reroute of 18,997 nets stopped after 5 iterations (18,921 down to 3,764); not chained"

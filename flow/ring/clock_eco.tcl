@@ -171,7 +171,12 @@ puts "ring clock eco: $added delay buffers ahead of $index clock inputs"
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 # The resizer sizes the wires of its own buffers by the platform's estimates
 source $platform/setRC.tcl
+# The test inputs are free for this repair, as in the placement stage, and scan_en too: the functional SDC holds
+# it at 0, which makes every gated scan output a constant that the resizer leaves alone, and those gates drive
+# up to 978 um of wire to their pins (7,378 ps of slew at scan_out[6] in the fifth pass, runs/ring_pass5.rst).
+unset_case_analysis [get_ports {scan_en bist_mode scan_mode}]
 repair_design -slew_margin 20
+set_case_analysis 0 [get_ports {scan_en bist_mode scan_mode}]
 repair_timing -setup -repair_tns 100 -setup_margin 10
 unset_case_analysis [get_ports {scan_en bist_mode}]
 set_false_path -from [get_ports {scan_en bist_mode}]
@@ -232,7 +237,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ring clock eco: $changed cells new or resized"
-detailed_placement
+# The resizer's repeaters on the scan outputs' wires can land where the strip has no rows; at the default reach
+# (27 um each way) two of them found no site
+detailed_placement -max_displacement {3000 400}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED

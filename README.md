@@ -126,7 +126,11 @@ run records in `runs/` give the diagnosis.
   limits of 50 ps and 60 ps (runs/ring_pass5.rst). Once routed, the trunk's
   west end still arrives 44 ps before its east end, and the NoC input
   registers sit late at the fast corner, where their wire-heavy tree does
-  not speed up with the cells.
+  not speed up with the cells. The clock ECO on the routed database
+  (flow/ring/clock_eco.tcl, `make ring-clock-eco`, not chained) balanced
+  the routed arrivals with 104 delay buffers, but its reroute of every
+  signal net still had 3,764 violations after five iterations and was
+  stopped.
 - Top NoC inputs: hold at the fast corner needs up to ten buffers on each
   `noc_in_data` path, which then miss setup at the slow corner (-120.4 ps at
   `noc_in_data[41]`); hold still misses by 11.9 ps. Both follow from the
@@ -139,7 +143,9 @@ run records in `runs/` give the diagnosis.
   AND gate stands at its chain's end up to 978 um from the pin and was never
   buffered, since the functional SDC holds `scan_en` at 0 while the
   resizer runs; the other 156 are routed wires longer than the global
-  route's estimate, which no stage repairs after routing.
+  route's estimate, which no stage repairs after routing. Next: lift
+  `scan_en`'s case for the placement stage's `repair_design`, as for the
+  other test inputs.
 - Stop: hold -9.82 ps at two scan inputs at the fast corner after the third
   ECO's reroute, and one pin at 374.7 ps against 320 ps of slew
   (runs/stop_eco3.rst). Two attempts at these three nets failed
