@@ -85,11 +85,36 @@ proc ring_scan_walk {units x y} {
   return $ordered
 }
 
+# Order units (x and y in database units first) in bins of bin units along x, from east to west, up one bin and down the next. The greedy walk
+# (ring_scan_walk) left its stragglers for last: in the fifth pass one chain ran from a gateway register in the
+# east block to the last return stage at the west end of the strip, 1,000 um in one hop, and that scan input
+# missed setup by 119 ps (runs/ring_pass5.rst). The top is a strip, so a sweep along it has no long hop.
+proc ring_scan_sweep {units bin} {
+  set bins {}
+  foreach unit $units {
+    dict lappend bins [expr {int(floor([lindex $unit 0] / $bin))}] $unit
+  }
+  set ordered {}
+  set up 1
+  foreach key [lsort -integer -decreasing [dict keys $bins]] {
+    set column [lsort -real -index 1 [dict get $bins $key]]
+    if {!$up} {
+      set column [lreverse $column]
+    }
+    lappend ordered {*}$column
+    set up [expr {!$up}]
+  }
+  return $ordered
+}
+
 # Stitch count chains on in_bus[first + n] to out_bus[first + n]. The ctl_clk flops
 # open the first chain and a DLLx1 holds their last bit for half a ctl_clk cycle
 # before the clk flops take over. A synchronizer, found by its wrapper's stage1
-# and sync_out registers, stays together as one unit.
-proc ring_scan_stitch {first count max_length in_bus out_bus slow_clock} {
+# and sync_out registers, stays together as one unit. The chains after the first begin on a flop whose plain
+# name matches head_pattern, the nearest such flop to the chain's scan input: a chain's first flop is a port
+# register and must be clocked within the port skew of the mean, which a flop found at a cut along the sweep
+# need not be (in the fifth pass an egress entry 72 ps late).
+proc ring_scan_stitch {first count max_length in_bus out_bus slow_clock {head_pattern ""}} {
   set block [ord::get_db_block]
   set flops [scan_flops]
 
@@ -139,11 +164,38 @@ proc ring_scan_stitch {first count max_length in_bus out_bus slow_clock} {
     error "ring_scan_stitch: $total flops need chains of $length, over $max_length"
   }
 
-  # Walk from the first chain's input pin through the ctl_clk flops, then on through the clk flops
+  # Heads of the chains after the first
+  set heads {}
+  if {$head_pattern ne ""} {
+    for {set chain 1} {$chain < $count} {incr chain} {
+      set box [[lindex [[$block findBTerm "$in_bus\[[expr {$first + $chain}]\]"] getBPins] 0] getBBox]
+      set best -1
+      set best_distance 1e30
+      set index 0
+      foreach unit $fast_units {
+        lassign $unit x y members
+        set plain [string map {\\ ""} [[lindex $members 0] getName]]
+        if {[llength $members] == 1 && [string match $head_pattern $plain]} {
+          set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+          if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+        }
+        incr index
+      }
+      if {$best < 0} {
+        error "ring_scan_stitch: no flop matches $head_pattern for chain [expr {$first + $chain}]"
+      }
+      dict set heads $chain [lindex $fast_units $best 2]
+      set fast_units [lreplace $fast_units $best $best]
+    }
+  }
+
+  # Walk from the first chain's input pin through the ctl_clk flops, then sweep the clk flops from the east end
   set pin_box [[lindex [[$block findBTerm "$in_bus\[$first\]"] getBPins] 0] getBBox]
   set slow_walk [ring_scan_walk $slow_units [$pin_box xMin] [$pin_box yMin]]
-  lassign [lindex $slow_walk end] x y
-  set fast_walk [ring_scan_walk $fast_units $x $y]
+  set fast_walk [ring_scan_sweep $fast_units [expr {5 * [$block getDbUnitsPerMicron]}]]
 
   # Cut the walk into chains of whole units, so a synchronizer never ends a chain on its first stage
   set pieces {}
@@ -151,6 +203,9 @@ proc ring_scan_stitch {first count max_length in_bus out_bus slow_clock} {
   for {set chain 0} {$chain < $count} {incr chain} {
     set piece {}
     set piece_length [expr {$chain == 0 ? $slow_count : 0}]
+    if {[dict exists $heads $chain]} {
+      incr piece_length
+    }
     while {$position < [llength $fast_walk]} {
       set members [lindex $fast_walk $position 2]
       if {$chain < $count - 1 && $piece_length + [llength $members] > $length} {
@@ -174,7 +229,11 @@ proc ring_scan_stitch {first count max_length in_bus out_bus slow_clock} {
       }
       incr index
     }
-    lappend pieces [concat $outbound [lreverse $inbound]]
+    set piece [concat $outbound [lreverse $inbound]]
+    if {[dict exists $heads $chain]} {
+      set piece [linsert $piece 0 [dict get $heads $chain]]
+    }
+    lappend pieces $piece
   }
 
   set lengths {}

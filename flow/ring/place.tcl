@@ -28,16 +28,91 @@ proc stage_done {name} {
 ring_scan_swap scan_en
 stage_done "scan swap"
 
+# Port registers
+# The NoC port registers stand in columns above the pin wall, behind their own pins, and each stop's request
+# flag (the second register of its select) under the stop's cfg_req_valid pin. They are fixed while global
+# placement pulls their logic to them, then released to the legalizer.
+#
+# Left free, placement spread the NoC input registers from their pins to 150 um west of them, towards the
+# gateway's station, and the egress output registers over 148 um. The gated tree of the input registers then
+# reached its western leaves through 117 um wires, so they were clocked up to 80 ps after the ring's mean at the
+# fast corner, against the 50 ps that sign-off allows at a port, and hold repair put up to ten buffers on each
+# NoC input, which then missed setup by 120 ps at the slow corner (runs/ring_pass6.rst). Their data paths inward
+# had about 240 ps to spare. Both registers of stop 0's select went to the east end, and the flag's wire to
+# stop 0 missed setup by 131 ps (runs/ring_pass5.rst): on a line of two registers, placement has no reason to
+# prefer one spot over another. Fences did the same in a trial, but global placement then diverged (GPL-0323)
+# and left 6,100 cells piled west of the east block.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pinned {}
+# The NoC registers in the order of their pins, filled column by column, every second row
+set noc_registers {}
+foreach inst [$block getInsts] {
+  set plain [string map {\\ ""} [$inst getName]]
+  if {![regexp {^u_gateway\.(?:u_egress\.)?(in_data|in_queue|in_valid|noc_in_ready|noc_out_\w+?)(\[\d+\])?\$} $plain \
+         -> base bit]} {
+    continue
+  }
+  set port [expr {[string match noc_* $base] ? $base : "noc_$base"}]$bit
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "ring: $plain has no port $port"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  lappend noc_registers [list [$box xMin] $inst]
+}
+if {[llength $noc_registers] != 265} {
+  error "ring: [llength $noc_registers] NoC port registers found, not 265"
+}
+set noc_registers [lsort -integer -index 0 $noc_registers]
+set first_x [lindex $noc_registers 0 0]
+set last_x [lindex $noc_registers end 0]
+set row_step [expr {round(0.54 * $dbu)}]
+set column_step [expr {round(1.674 * $dbu)}]
+set columns [expr {($last_x - $first_x) / $column_step + 1}]
+set per_column [expr {([llength $noc_registers] + $columns - 1) / $columns}]
+set index 0
+foreach entry $noc_registers {
+  set inst [lindex $entry 1]
+  set x [expr {$first_x + ($index / $per_column) * $column_step}]
+  set y [expr {round(5.67 * $dbu) + ($index % $per_column) * $row_step}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend pinned $inst
+  incr index
+}
+puts [format "ring: %d NoC port registers in %d columns from x = %.1f um, %d high" [llength $noc_registers] $columns \
+  [expr {$first_x / double($dbu)}] $per_column]
+for {set stop 0} {$stop < 8} {incr stop} {
+  set flag ""
+  foreach inst [$block getInsts] {
+    if {[string map {\\ ""} [$inst getName]] eq "u_cfg_bus.stop_req_valid\[$stop\]\$_SDFF_PN0_"} {
+      set flag $inst
+    }
+  }
+  if {$flag eq ""} {
+    error "ring: no request flag for stop $stop"
+  }
+  set pin_box [[[$block findInst u_stop$stop] findITerm cfg_req_valid] getBBox]
+  $flag setLocation [expr {[$pin_box xMin] + round(1.0 * $dbu)}] [expr {[$pin_box yMin] - round(3.0 * $dbu)}]
+  $flag setPlacementStatus FIRM
+  lappend pinned $flag
+}
+
 # Global placement
 # The fences hold the return and broadcast stages. Timing-driven placement pulls the gateway's cells towards
 # the east block, where its pins are. Its trial buffers are dropped, because they string scan_en into a chain
 # before it gets its tree.
 global_placement -density 0.6 -pad_left 1 -pad_right 1 -timing_driven -keep_resize_below_overflow 0
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
+}
 stage_done "global placement"
 
 # Scan chains
-# Four chains on scan_in[64] to scan_in[67], stitched by location now that the flops have one
-ring_scan_stitch 64 4 700 scan_in scan_out ctl_clk
+# Four chains on scan_in[64] to scan_in[67], stitched by location now that the flops have one. The three clk
+# chains begin at NoC input registers, which stand in their fence by the pins.
+ring_scan_stitch 64 4 700 scan_in scan_out ctl_clk {u_gateway.in_data*}
 # Every scan_out pin behind an AND gate with scan_en (flow/common/ring_scan.tcl)
 if {[ring_scan_gate_outputs scan_out scan_en] != 68} {
   error "ring: the scan outputs are not all gated"
@@ -46,10 +121,12 @@ stage_done "scan stitching"
 write_db $::env(RING_GLOBAL)
 
 # Repair
-# Case analysis holds bist_mode and scan_mode, and every net that they decide, constant in this mode, and the
-# resizer leaves such nets alone. They switch in the other modes, so the case is lifted for repair_design and
-# the SDC is read again after it.
-unset_case_analysis [get_ports {bist_mode scan_mode}]
+# Case analysis holds bist_mode, scan_mode and scan_en, and every net that they decide, constant in this mode,
+# and the resizer leaves such nets alone. They switch in the other modes, so the case is lifted for the port
+# buffers and repair_design, and the SDC is read again after them. With scan_en held, the AND gates of the scan
+# outputs, which stand at the chains' ends up to 978 um from their pins, drove those wires unbuffered (7,378 ps
+# of slew at scan_out[6]) and had no port buffer (runs/ring_pass5.rst).
+unset_case_analysis [get_ports {bist_mode scan_mode scan_en}]
 
 # The test inputs reach every flop or clock gate of the top and the eight stops from the east end
 ring_buffer_tree scan_en {8 32 128} BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
