@@ -17,13 +17,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 estimate_parasitics -placement
 puts [format "ring: before repair, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Setup repair covers the MBIST mode too: bist_mode is let free, so the MBIST paths are timed beside the
-# functional ones (the two modes' SDCs differ only in that case). With bist_mode held at 0, no stage repaired
-# them, and the sixth pass missed setup in mbist by 508 ps from the controller to the command register, through
-# gates of the size synthesis gave them (runs/ring_pass6.rst).
-unset_case_analysis [get_ports bist_mode]
 repair_timing -setup -repair_tns 100
-set_case_analysis 0 [get_ports bist_mode]
 
 # Hold repair also covers the scan chains and the MBIST mode. scan_en and bist_mode are let free for it, so the
 # chains' scan inputs and the MBIST paths are timed, and paths from the two pins themselves are cut.
@@ -41,17 +35,9 @@ set client_outputs [get_ports -filter "direction == output" client_*]
 set_false_path -hold -to $client_outputs
 # Hold repair may stop at its buffer limit (RSZ-0060) with misses left; they then stand in the reports and in
 # sign-off rather than ending the stage.
-# Hold buffers are SLVT. The port inputs count from a register at the mean with no common-path credit, so hold
-# at the fast corner wants about 80 ps on each NoC input and setup at the slow corner leaves about 250 ps, which
-# RVT buffers (1.9 times slower at the slow corner) used up: in the sixth pass's tree stage the NoC inputs went
-# from +250 ps of setup to -90.9 ps with up to nine BUFx2 each. With SLVT buffers (1.67 times) a trial on the
-# same tree left -15.0 ps (runs/ring_pass6.rst).
-set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L HB*}
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 30} message]} {
   puts "ring: hold repair stopped: $message"
 }
-unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 unset_path_exceptions -hold -through $client_pins
 unset_path_exceptions -hold -to $client_outputs
 unset_path_exceptions -from [get_ports {scan_en bist_mode}]

@@ -38,11 +38,8 @@ estimate_parasitics -global_routing
 puts [format "ring: after global route, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Repair
-# Setup repair covers the MBIST mode too, as in the tree stage
-unset_case_analysis [get_ports bist_mode]
 repair_design
 repair_timing -setup -repair_tns 100
-set_case_analysis 0 [get_ports bist_mode]
 unset_case_analysis [get_ports {scan_en bist_mode}]
 set_false_path -from [get_ports {scan_en bist_mode}]
 # The client ports run straight into the stops' pins, which they cover, so the top has nowhere to put hold buffers
@@ -59,17 +56,9 @@ set_false_path -hold -to $client_outputs
 # sign-off rather than ending the stage. A margin of 15 ps (the third pass missed hold by 21.1 ps at the answer
 # group's scan inputs after routing) took 962 hold buffers, into a top whose east block already held about 3,000
 # from the tree stage's repair, and the router then left over 1,000 violations after 9 iterations; it stays 5 ps.
-# Hold buffers are SLVT. The port inputs count from a register at the mean with no common-path credit, so hold
-# at the fast corner wants about 80 ps on each NoC input and setup at the slow corner leaves about 250 ps, which
-# RVT buffers (1.9 times slower at the slow corner) used up: in the sixth pass's tree stage the NoC inputs went
-# from +250 ps of setup to -90.9 ps with up to nine BUFx2 each. With SLVT buffers (1.67 times) a trial on the
-# same tree left -15.0 ps (runs/ring_pass6.rst).
-set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L HB*}
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 30} message]} {
   puts "ring: hold repair stopped: $message"
 }
-unset_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 unset_path_exceptions -hold -through $client_pins
 unset_path_exceptions -hold -to $client_outputs
 unset_path_exceptions -from [get_ports {scan_en bist_mode}]
