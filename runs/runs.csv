@@ -56,3 +56,9 @@ ring_pass5_grt,hwq_ring,global route and repair,-37.1,-243.7,-65.9,0,,,"trunk bu
 ring_pass5_route,hwq_ring,detailed route,,,,,0,,"16 iterations, 45.4 min at 12 threads"
 ring_pass5_signoff,hwq_ring,sign-off,-151.1,,-14.9,,0,3276,"SIGNOFF OPEN, 24 passed; port skew 79.9 ps, 1 clock pin at 64.5 ps, 266 slew pins (110 at gated scan outputs); recorded"
 ring_pass5_clock_eco,hwq_ring,clock ECO and reroute,-67.6,,-39.0,,3764,,"104 delay, 222 slew and 607 hold buffers on the extracted fifth pass; reroute of 18,997 nets stopped after 5 iterations (18,921 down to 3,764); not chained"
+ring_fence_noc,hwq_ring,global placement (stopped),,,,,,,"exclusive fences for the 265 NoC port registers and a 5 x 4 um fence per request flag: global placement diverged (GPL-0323, reverted to 0.247 overflow), 6,100 cells piled at x = 1,000 to 1,020 um; the legalizer did not finish in ten minutes; stopped"
+ring_pass6_place,hwq_ring,detailed placement,-57.1,-965.9,-40.3,,,,"NoC port registers and request flags fixed at their pins during global placement, scan_en free for the port buffers (234 outputs) and repair_design, scan chains swept; ideal clocks, worst at the client ports"
+ring_pass6_grt,hwq_ring,global route and repair,-114.6,-3254.0,-12.7,0,,,"tree stage: 3,077 hold buffers, NoC inputs at -90.9 ps; global route: 58 buffers, 203 hold buffers; worst at the client ports"
+ring_pass6_route,hwq_ring,detailed route,,,,,2,,"29 iterations, 75.6 min at 12 threads; an M4 spacing and an M6 short to the power grid at x = 1,113 um among the NoC input registers"
+ring_pass7_route,hwq_ring,detailed route (stopped),,,,,3068,,"SLVT hold buffers (3,995 in the tree stage) and MBIST setup repair: 14,239, 5,513, 5,735, 3,447, 3,068 violations after five iterations at about ten minutes each; stopped, both changes taken out"
+ring_pass6_signoff,hwq_ring,sign-off,-507.9,,-22.9,,2,3383,"SIGNOFF FAIL, 21 passed; failed: routing, drc, lvs (the 2 router violations); open: parasitics, slack, clocks, electrical, levels; port skew passes; 159 slew pins; recorded"

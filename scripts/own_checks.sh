@@ -4,17 +4,28 @@ cd "$(dirname "$0")/.."
 
 stop=build/signoff/hwq_stop
 ring=build/signoff/hwq_ring
-passed=0
-failed=0
+# Steps run side by side, OWN_JOBS at a time (each flat timing run holds about 1.3 GB), each with a log of its own
+jobs=${OWN_JOBS:-8}
+logs=build/checks/own
+rm -rf "$logs"
+mkdir -p "$logs"
+count=0
 
 step() {
-  echo "== $*"
-  if "$@"; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-    echo "FAILED: $*"
-  fi
+  count=$((count + 1))
+  local log
+  log=$(printf '%s/%02d.log' "$logs" "$count")
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n || true
+  done
+  (
+    echo "== $*" > "$log"
+    if "$@" >> "$log" 2>&1; then
+      echo "PASSED: $*" >> "$log"
+    else
+      echo "FAILED: $*" >> "$log"
+    fi
+  ) &
 }
 
 # Flat timing, every mode at both corners
@@ -58,5 +69,18 @@ step scripts/gate_mbist.sh "$ring/layout/final.v" "$stop/layout/final.v"
 step bash tests/xcheck/run.sh
 step make --no-print-directory stop-check
 
+wait
+passed=0
+failed=0
+for log in "$logs"/*.log; do
+  cat "$log"
+  if tail -n 1 "$log" | grep -q '^PASSED: '; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    # A step with no verdict line did not end: it counts as failed
+    tail -n 1 "$log" | grep -q '^FAILED: ' || echo "FAILED (no verdict): $(head -n 1 "$log")"
+  fi
+done
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$count" ]

@@ -8,19 +8,22 @@ with eight 128x64 SRAMs) sit in one row of a strip about 11:1, and the top
 the register port. The target is ASAP7 at 1.0 GHz at the slow corner (SS,
 0.63 V, 100 C).
 
-![The routed top of the fifth pass: eight stops in a row, the south strip, the east block and the M9 straps](runs/hwq_ring.png)
+![The routed top of the sixth pass: eight stops in a row, the south strip, the east block and the M9 straps](runs/hwq_ring.png)
 
 **Status: not signed off.** Both levels are built from synthesis to GDS by
 `make` (the stop with its chained ECO, the top on the stop's views), and the
 RTL is frozen. The stop's full `signoff` run after its third ECO ends in
 SIGNOFF OPEN: 25 checks pass, setup passes in every mode, and hold (-9.82 ps
 at two scan inputs) and slew (one pin) stand in `signoff/pending`
-(runs/stop_eco3.rst). The top's fifth pass, built by the committed flow,
-routes clean, and its full `signoff` run ends in SIGNOFF OPEN with 24 checks
-passing, routing, LVS, DRC and IR drop (VDD 1.74%, VSS 1.88%) among them.
-Slack, clocks and slew stay open: port register skew 79.9 ps against 50 ps,
-setup -151.1 ps and hold -14.9 ps, and 266 pins over the slew limit, 110 of
-them at the gated scan outputs (runs/ring_pass5.rst).
+(runs/stop_eco3.rst). The top's sixth pass, built by the committed flow,
+places the NoC port registers at their pins and buffers the scan outputs:
+port register skew now passes (13.9 ps against 50 ps) and the slew misses
+fell from 266 pins to 159. Its full `signoff` run ends in SIGNOFF FAIL with
+21 checks passing: the router left two violations by the NoC registers (an
+M4 spacing and an M6 short to VSS), which fail routing, DRC and LVS, and
+setup misses by 77.3 ps in func and 507.9 ps in mbist, whose paths no
+repair stage sees (runs/ring_pass6.rst). The fifth pass had routed clean
+(runs/ring_pass5.rst).
 
 ## Targets and results
 
@@ -29,7 +32,7 @@ them at the gated scan outputs (runs/ring_pass5.rst).
 | Sustained rate, lowest stop, writes and reads per 100 cycles | at least 66.66 | 70.83 | bench `test=workload` |
 | Write latency, handshake to the read that returns it | at most 20 | 15 | bench `test=latency` |
 | Read latency | at most 4 | 4 | bench `test=latency` |
-| MBIST, all 64 macros in parallel | under 4,000 cycles | 1,286 | bench `test=mbist`; gate level on the fifth pass's top with the stop after its third ECO, `scripts/gate_mbist.sh` |
+| MBIST, all 64 macros in parallel | under 4,000 cycles | 1,286 | bench `test=mbist`; gate level on the sixth pass's top with the stop after its third ECO, `scripts/gate_mbist.sh` |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants, stop and top | 26 of 30, 14 of 20 | stop 28 and 20, top 29 and 20 | `signoff --only mutants`; survivors in Open items |
 | Stop cells (plan about 22,000) | size check 1.5 x 44,000 | 22,226 synthesized, 29,579 routed | runs/sizing.rst, runs/stop_eco3.rst |
@@ -43,26 +46,28 @@ them at the gated scan outputs (runs/ring_pass5.rst).
 | Stop clock-pin slew, port register skew | 60 ps, 50 ps | 43.7 ps, 33.5 ps | stop `signoff` |
 | Stop static IR drop | 0.75% | 0.42% | stop `signoff`, runs/stop_ir.rst |
 | Stop DRC, LVS, routing, equivalence, gate-level bench | clean, pass | clean, pass | stop `signoff` |
-| SLVT share | at most 35% of cells | stop 11.4%, top 16.3%, all 11.8% (fifth pass with the stop after its third ECO) | `scripts/check_targets.tcl` |
-| Top setup and hold, extracted, with the stops' views | no negative slack | setup -130.8 ps (func, into stop 0's `cfg_req_valid`, and the NoC inputs) and -151.1 ps (mbist) at the slow corner; hold -11.9 ps on `noc_in_data` at the fast corner, -14.9 ps in shift into stop 7, -7.4 ps at one MBIST scan input (pending) | top `signoff`, runs/ring_pass5.rst |
-| Flat timing, every mode, slow and fast | no negative slack | fifth pass: setup -146.4 ps (func) and -151.7 ps (mbist) at the slow corner, into stop 0's configuration request; hold -30.8 ps at the fast corner (`client_rsp_ready[7]` into stop 7, 357 endpoints), -27.6 ps in shift, -3.6 ps at the slow corner; shift setup passes | `scripts/flat_timing.tcl`, runs/ring_pass5.rst |
-| Functional SRAM setup slack, 64 macros | at least 50 ps | func: 69.7 ps flat (fifth pass, all 64 macros), 63.7 ps stop alone; mbist 189.7 ps flat | `scripts/sram_slack.tcl`, runs/ring_pass5.rst |
-| Top routing, DRC, LVS | clean | clean: 0 router violations; no DRC marker in the 249 of 1,243 windows that sign-off drew | top `signoff`, runs/ring_pass5.rst |
-| Top static IR drop, and summed with the stop's | 2.25%, 3% summed | VDD 1.74%, VSS 1.88%; summed VDD 2.05%, VSS 2.30% (fifth pass) | top `signoff`, `scripts/check_targets.tcl`, runs/ring_pass5.rst |
-| Top port register skew, clock-pin slew | 50 ps, 60 ps | 79.9 ps, 64.5 ps at one pin (pending) | top `signoff`, runs/ring_pass5.rst |
-| Scan shift on the final netlists | every chain | 68 top chains and 8 stop chains pass (fifth pass, the stop after its third ECO) | `scripts/scan_shift.sh`, runs/ring_pass5.rst |
+| SLVT share | at most 35% of cells | stop 11.4%, top 16.7%, all 11.8% (sixth pass with the stop after its third ECO) | `scripts/check_targets.tcl` |
+| Top setup and hold, extracted, with the stops' views | no negative slack | sixth pass: setup -77.3 ps in func (stop 0's configuration answers; the client ports into the stops -75.4 ps, the NoC inputs -37.6 ps) and -507.9 ps in mbist at the slow corner; hold -22.9 ps at the fast corner into the configuration answer registers, -8.7 ps in shift into stop 7 (pending) | top `signoff`, runs/ring_pass6.rst |
+| Flat timing, every mode, slow and fast | no negative slack | sixth pass: setup -81.4 ps (func, `client_wr_valid[5]` into stop 5, 435 endpoints) and -508.4 ps (mbist) at the slow corner; hold -25.8 ps at the fast corner (`client_rsp_ready[7]` into stop 7, 437 endpoints), -22.9 ps in shift, -14.0 ps at the slow corner; shift setup passes | `scripts/flat_timing.tcl`, runs/ring_pass6.rst |
+| Functional SRAM setup slack, 64 macros | at least 50 ps | func: 69.5 ps flat (sixth pass, all 64 macros), 63.7 ps stop alone; mbist 189.7 ps flat | `scripts/sram_slack.tcl`, runs/ring_pass6.rst |
+| Top routing, DRC, LVS | clean | sixth pass: 2 router violations (M4 spacing and M6 short to VSS at x = 1,113 um), the same 2 places as DRC markers in the 249 of 1,243 windows drawn, and the short in LVS (pending); the fifth pass was clean | top `signoff`, runs/ring_pass6.rst |
+| Top static IR drop, and summed with the stop's | 2.25%, 3% summed | VDD 1.74%, VSS 1.88%; summed VDD 2.05%, VSS 2.30% (sixth pass) | top `signoff`, `scripts/check_targets.tcl`, runs/ring_pass6.rst |
+| Top port register skew, clock-pin slew | 50 ps, 60 ps | 13.9 ps (slow), 8.1 ps (typical), 5.4 ps (fast); 1 clock pin at 60.1 ps (pending) | top `signoff`, runs/ring_pass6.rst |
+| Top slew | 320 ps | sixth pass: 159 pins over at the slow corner, worst 482.5 ps (266, worst 7,378 ps, in the fifth) (pending) | top `signoff`, runs/ring_pass6.rst |
+| Scan shift on the final netlists | every chain | 68 top chains and 8 stop chains pass (sixth pass, the stop after its third ECO) | `scripts/scan_shift.sh`, runs/ring_pass6.rst |
 
 The stop's figures are from its full `signoff` run on the final database
 after its third ECO (runs/stop_eco3.rst). The top's sign-off figures are from
-its full `signoff` run on the final database of its fifth pass, built by the
+its full `signoff` run on the final database of its sixth pass, built by the
 committed flow on those stop views and recorded in runs/signoff.csv
-(runs/ring_pass5.rst). Rows that name the third or second pass give project
-checks that were not run again on the fifth (runs/ring_pass3.rst,
-runs/ring_pass2.rst). The project checks of `make signoff`
-(`scripts/own_checks.sh`) ran on the fifth pass: 13 passed and 11 failed
-(the six flat timing runs, four port-clock runs, and the scan shift, whose
-chain tracer stopped at the new scan-output gates; after the tracer's fix
-the scan shift passes when run alone).
+(runs/ring_pass6.rst). Rows that name the fifth, third or second pass give
+checks that were not run again on the sixth (runs/ring_pass5.rst,
+runs/ring_pass3.rst, runs/ring_pass2.rst). The project checks of `make signoff`
+(`scripts/own_checks.sh`, which now runs its steps side by side) ran on the
+sixth pass: 18 passed and 6 failed, the six flat timing runs. The port
+clocks pass in every mode at both corners (49.0 ps off the mean at the slow
+corner against 50 ps), and so do the SRAM slack, SLVT share, summed IR,
+scan shift, gate-level MBIST and four-state reset checks.
 
 ## Running it
 
@@ -120,32 +125,40 @@ and, for the protocol models, rumur.
 Every miss below also stands in `signoff/pending` with its figure, and the
 run records in `runs/` give the diagnosis.
 
-- Top clock: the fifth pass's trunk (a buffer every 70 um) and leaf
-  buffers (moved to their sinks) took port register skew from 150.7 ps to
-  79.9 ps and the clock pins over 60 ps from 98 to 1 (64.5 ps), against
-  limits of 50 ps and 60 ps (runs/ring_pass5.rst). Once routed, the trunk's
-  west end still arrives 44 ps before its east end, and the NoC input
-  registers sit late at the fast corner, where their wire-heavy tree does
-  not speed up with the cells. The clock ECO on the routed database
-  (flow/ring/clock_eco.tcl, `make ring-clock-eco`, not chained) balanced
-  the routed arrivals with 104 delay buffers, but its reroute of every
-  signal net still had 3,764 violations after five iterations and was
-  stopped.
-- Top NoC inputs: hold at the fast corner needs up to ten buffers on each
-  `noc_in_data` path, which then miss setup at the slow corner (-120.4 ps at
-  `noc_in_data[41]`); hold still misses by 11.9 ps. Both follow from the
-  port registers' corner-dependent skew above.
-- Top setup at the slow corner: -130.8 ps in func (stop 0's
-  `cfg_req_valid` from the configuration bus, about 1,000 um) and
-  -151.1 ps in mbist (`u_mbist.element[1]` to `u_mbist.bist_cmd_read`).
-  The gated scan outputs have no functional path any more.
-- Top slew: 266 pins over 320 ps. 110 are the 68 gated scan outputs, whose
-  AND gate stands at its chain's end up to 978 um from the pin and was never
-  buffered, since the functional SDC holds `scan_en` at 0 while the
-  resizer runs; the other 156 are routed wires longer than the global
-  route's estimate, which no stage repairs after routing. Next: lift
-  `scan_en`'s case for the placement stage's `repair_design`, as for the
-  other test inputs.
+- Top routing: the sixth pass's router left two violations after 29
+  iterations, an M4 spacing and an M6 short to the power grid at
+  x = 1,113 um among the NoC input registers, which the pass now places in
+  columns above the pin wall; they fail routing, DRC and LVS. A seventh
+  pass with SLVT hold buffers and MBIST setup repair did not converge
+  (3,068 violations after five iterations) and was stopped
+  (runs/ring_pass6.rst).
+- Top MBIST setup: -507.9 ps at the slow corner from `u_mbist.element[1]`
+  to the command register. No repair stage times the MBIST paths, since
+  each holds `bist_mode` at 0, the one place where the func and mbist SDCs
+  differ; the controller's gates keep their synthesis sizes.
+- Top functional setup at the slow corner: -77.3 ps on stop 0's
+  configuration answers (about 1,000 um in one cycle), -64.7 ps in the
+  egress output mux, and the NoC inputs at -37.6 ps, whose RVT hold buffers
+  (for the fast corner, where the input delay counts from a register at
+  the mean with no common-path credit) cost setup at the slow one.
+- Client ports into the stops: -75.4 ps (`client_rsp_ready`) at the slow
+  corner with the stops' views. The stop closes these paths with 6.3 ps
+  at its own level; the top's reference register, with the 5% derate on
+  about 1.2 ns of latency, takes about 80 ps more, so the stop needs that
+  margin in its own constraints (a stop rebuild).
+- Top clock: port register skew passes (13.9 ps); one clock pin at 60.1 ps
+  against 60 ps at the typical corner. Once routed, the trunk's west end
+  still arrives before its east end: the router put the west trunk nets
+  partly on M6 and M7 and the east ones on M4 (runs/ring_pass6.rst), and
+  the flow cannot yet tell it which layers a clock net takes. The clock ECO
+  on the routed database (flow/ring/clock_eco.tcl, `make ring-clock-eco`,
+  not chained) stays out of the chain (runs/ring_pass5.rst).
+- Top hold: -22.9 ps at the fast corner from the core reset and the
+  register bridge into the configuration answer registers (8 endpoints),
+  -8.7 ps in shift into stop 7's `scan_in` at the typical corner.
+- Top slew: 159 pins over 320 ps (worst 482.5 ps), on routed nets; no
+  stage repairs slew after the detailed route. The gated scan outputs now
+  have their repeaters and port buffers.
 - Stop: hold -9.82 ps at two scan inputs at the fast corner after the third
   ECO's reroute, and one pin at 374.7 ps against 320 ps of slew
   (runs/stop_eco3.rst). Two attempts at these three nets failed
@@ -155,16 +168,15 @@ run records in `runs/` give the diagnosis.
   Next: name the `scan_mode` tree's nets apart from their buffers when
   they are made, and give the hold repair a margin for the reroute (the
   largest change seen is 28 ps).
-- Hold into the stops at the fast corner, flat: -30.8 ps from
-  `client_rsp_ready[7]` into stop 7's client port (357 endpoints in func,
-  223 in shift). The client ports are left out of the top's hold repair,
-  since they lie on the stops' pins.
+- Hold into the stops at the fast corner, flat: -25.8 ps from
+  `client_rsp_ready[7]` into stop 7's client port (437 endpoints in func).
+  The client ports are left out of the top's hold repair, since they lie on
+  the stops' pins.
 - 2,184 client ports without a buffer (the plan abuts them on the stop
-  pins), and the 68 gated scan outputs driven by their AND gates. Client
-  outputs are left out of the top's hold repair.
+  pins). Client outputs are left out of the top's hold repair.
 - Sign-off's parasitics check counts the 2,184 abutted client nets as
   unannotated, since they have no wire at the top (a `tool:` row, tried
-  again with signoff 1.6d on the fifth pass); the flat timing script accepts exactly those
+  again with signoff 1.6d on the fifth and sixth passes); the flat timing script accepts exactly those
   nets and requires all others, and fails when one other net lacks its
   parasitics.
 - The top's timing with the stop's Liberty views is pessimistic at the stop
@@ -177,4 +189,4 @@ run records in `runs/` give the diagnosis.
   rejected-write counter) is now caught by the registers run, which makes
   2,050 rejected writes.
 - The top's placement and tree stages still name buffers and their nets
-  alike; the final stage renames the nets (532 in the fifth pass).
+  alike; the final stage renames the nets (637 in the sixth pass).
