@@ -259,8 +259,15 @@ gate-level MBIST      1,286 cycles, all 64 macros pass, and a fault flags
 Next
 ----
 
-- MBIST paths: lift ``bist_mode``'s case for the setup repairs of the
-  placement, tree and global-route stages, alone, without other changes.
+- MBIST paths: lift ``bist_mode``'s case for the setup repairs, alone,
+  without the SLVT hold buffers. A trial of the tree and global-route
+  stages with only that change (8814bed's files) on the sixth pass's tree,
+  in a scratch folder, put 3,077 and 161 hold buffers (the sixth pass: 3,077
+  and 203) and ended the global route at -68.7 ps in func (the sixth pass:
+  -114.6 ps). Timed in mbist on the placement estimate, the command
+  register's worst input went from -283.9 ps (the sixth pass's global
+  route database) to -0.9 ps. It was not routed, and the flow does not
+  carry it yet.
 - NoC inputs: hold buffers with a smaller slow-to-fast ratio need room
   first. The next try spreads the NoC registers over more rows, so that
   the area above the pin wall keeps free tracks, where the router left its

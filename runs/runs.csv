@@ -62,3 +62,4 @@ ring_pass6_grt,hwq_ring,global route and repair,-114.6,-3254.0,-12.7,0,,,"tree s
 ring_pass6_route,hwq_ring,detailed route,,,,,2,,"29 iterations, 75.6 min at 12 threads; an M4 spacing and an M6 short to the power grid at x = 1,113 um among the NoC input registers"
 ring_pass7_route,hwq_ring,detailed route (stopped),,,,,3068,,"SLVT hold buffers (3,995 in the tree stage) and MBIST setup repair: 14,239, 5,513, 5,735, 3,447, 3,068 violations after five iterations at about ten minutes each; stopped, both changes taken out"
 ring_pass6_signoff,hwq_ring,sign-off,-507.9,,-22.9,,2,3383,"SIGNOFF FAIL, 21 passed; failed: routing, drc, lvs (the 2 router violations); open: parasitics, slack, clocks, electrical, levels; port skew passes; 159 slew pins; recorded"
+ring_mbist_repair_trial,hwq_ring,global route and repair (scratch),-68.7,-1718.7,-15.7,,,,"setup repair with bist_mode free, RVT hold buffers, on the sixth pass tree: 3,077 and 161 hold buffers; mbist command register inputs -0.9 ps on the placement estimate (sixth pass -283.9 ps); not routed"

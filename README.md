@@ -78,8 +78,8 @@ The test command, run by CI on every landing:
 It runs the testbench and mutants through `signoff` at both levels, the stop's
 flow through global placement with its checks, the early sign-off runs of both
 levels and the four-state reset check, and ends with a line `N passed, N
-failed`. A clean checkout of commit 5691705 with an empty HOME passed all
-five in 613 s on this machine.
+failed`. A clean checkout of commit 54581ab with an empty HOME passed all
+five in 658 s on this machine.
 
 Other targets: `make signoff` (both levels to GDS and their views, `signoff`
 at each and the project's own checks, hours, outside CI), `make stop-final
@@ -135,7 +135,11 @@ run records in `runs/` give the diagnosis.
 - Top MBIST setup: -507.9 ps at the slow corner from `u_mbist.element[1]`
   to the command register. No repair stage times the MBIST paths, since
   each holds `bist_mode` at 0, the one place where the func and mbist SDCs
-  differ; the controller's gates keep their synthesis sizes.
+  differ; the controller's gates keep their synthesis sizes. A trial of
+  the tree and global-route stages with `bist_mode` free for setup repair
+  took the command register's inputs from -283.9 ps to -0.9 ps on the
+  placement estimate with no more hold buffers; it is not yet routed
+  (runs/ring_pass6.rst).
 - Top functional setup at the slow corner: -77.3 ps on stop 0's
   configuration answers (about 1,000 um in one cycle), -64.7 ps in the
   egress output mux, and the NoC inputs at -37.6 ps, whose RVT hold buffers
