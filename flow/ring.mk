@@ -41,6 +41,7 @@ RING_CTS_ODB := $(RING_BUILD)/cts.odb
 RING_CTS_REPAIR_ODB := $(RING_BUILD)/cts_repair.odb
 RING_GRT_ODB := $(RING_BUILD)/grt.odb
 RING_ROUTE_ODB := $(RING_BUILD)/route.odb
+RING_ROUTE_ECO_ODB := $(RING_BUILD)/route_eco.odb
 RING_CLOCK_ECO_ODB := $(RING_BUILD)/clock_eco.odb
 RING_FINAL := $(RING_BUILD)/final
 
@@ -102,10 +103,15 @@ ring-route: ring-cts
 	@$(RING_STAGE) $(RING_BUILD)/route.hash $(RING_BUILD)/logs/route.log $(RING_GRT_ODB) flow/ring/detail_route.tcl -- \
 	  env $(RING_LATE_ENV) RING_IN=$(RING_GRT_ODB) RING_OUT=$(RING_ROUTE_ODB) \
 	  openroad -exit -no_init -threads $(RING_ROUTE_THREADS) flow/ring/detail_route.tcl
+	@$(RING_STAGE) $(RING_BUILD)/route_eco.hash $(RING_BUILD)/logs/route_eco.log $(RING_ROUTE_ODB) \
+	  $(RING_BUILD)/reports/route_drc.rpt flow/ring/route_eco.tcl -- \
+	  env $(RING_LATE_ENV) RING_IN=$(RING_ROUTE_ODB) RING_ROUTE_DRC=$(RING_BUILD)/reports/route_drc.rpt \
+	    RING_OUT=$(RING_ROUTE_ECO_ODB) \
+	  openroad -exit -no_init -threads $(RING_ROUTE_THREADS) flow/ring/route_eco.tcl
 
 ring-final: ring-route
-	@$(RING_STAGE) $(RING_BUILD)/final.hash $(RING_BUILD)/logs/final.log $(RING_ROUTE_ODB) flow/ring/final.tcl -- \
-	  env $(RING_LATE_ENV) RING_IN=$(RING_ROUTE_ODB) RING_FINAL=$(RING_FINAL) \
+	@$(RING_STAGE) $(RING_BUILD)/final.hash $(RING_BUILD)/logs/final.log $(RING_ROUTE_ECO_ODB) flow/ring/final.tcl -- \
+	  env $(RING_LATE_ENV) RING_IN=$(RING_ROUTE_ECO_ODB) RING_FINAL=$(RING_FINAL) \
 	  $(RING_OPENROAD) flow/ring/final.tcl
 	@$(RING_STAGE) $(RING_BUILD)/gds.hash $(RING_BUILD)/logs/gds.log $(RING_FINAL)/hwq_ring.def $(RING_STOP_LEF) $(RING_STOP_GDS) -- \
 	  $(MAKE) --no-print-directory -f flow/ring.mk ring-gds RING_STOP_GDS="$(RING_STOP_GDS)"

@@ -17,7 +17,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 estimate_parasitics -placement
 puts [format "ring: before repair, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# Setup repair covers the MBIST mode too: bist_mode is let free, so the MBIST paths are timed beside the
+# functional ones (the two modes' SDCs differ only in that case). With bist_mode held at 0, no stage repaired
+# them, and the sixth pass missed setup in mbist by 508 ps from the controller to the command register, through
+# gates of the size synthesis gave them (runs/ring_pass6.rst).
+unset_case_analysis [get_ports bist_mode]
 repair_timing -setup -repair_tns 100
+set_case_analysis 0 [get_ports bist_mode]
 
 # Hold repair also covers the scan chains and the MBIST mode. scan_en and bist_mode are let free for it, so the
 # chains' scan inputs and the MBIST paths are timed, and paths from the two pins themselves are cut.

@@ -38,8 +38,11 @@ estimate_parasitics -global_routing
 puts [format "ring: after global route, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Repair
+# Setup repair covers the MBIST mode too, as in the tree stage
+unset_case_analysis [get_ports bist_mode]
 repair_design
 repair_timing -setup -repair_tns 100
+set_case_analysis 0 [get_ports bist_mode]
 unset_case_analysis [get_ports {scan_en bist_mode}]
 set_false_path -from [get_ports {scan_en bist_mode}]
 # The client ports run straight into the stops' pins, which they cover, so the top has nowhere to put hold buffers
