@@ -63,3 +63,10 @@ ring_pass6_route,hwq_ring,detailed route,,,,,2,,"29 iterations, 75.6 min at 12 t
 ring_pass7_route,hwq_ring,detailed route (stopped),,,,,3068,,"SLVT hold buffers (3,995 in the tree stage) and MBIST setup repair: 14,239, 5,513, 5,735, 3,447, 3,068 violations after five iterations at about ten minutes each; stopped, both changes taken out"
 ring_pass6_signoff,hwq_ring,sign-off,-507.9,,-22.9,,2,3383,"SIGNOFF FAIL, 21 passed; failed: routing, drc, lvs (the 2 router violations); open: parasitics, slack, clocks, electrical, levels; port skew passes; 159 slew pins; recorded"
 ring_mbist_repair_trial,hwq_ring,global route and repair (scratch),-68.7,-1718.7,-15.7,,,,"setup repair with bist_mode free, RVT hold buffers, on the sixth pass tree: 3,077 and 161 hold buffers; mbist command register inputs -0.9 ps on the placement estimate (sixth pass -283.9 ps); not routed"
+ring_pass8_grt,hwq_ring,global route and repair,-68.7,-1718.7,-15.7,0,,,"setup repair with bist_mode free in the tree and global route stages, on the sixth pass's placement and tree: 3,077 and 161 hold buffers"
+ring_pass8_route,hwq_ring,detailed route,,,,,2,,"29 iterations, 69.1 min at 12 threads (a 4-thread trial beside it during its first iterations); an M2 short and an M4 short to VDD at x = 1,113.3 um, by the M5-to-M8 via stacks"
+ring_eco_trial_pass6,hwq_ring,route ECO trial (scratch),,,,,367,,"sixth pass's routed database, the 2 violations' nets ripped up, 4 threads: 378, 367, 367 after three iterations, stopped"
+ring_pass8_eco_timing,hwq_ring,route ECO with timing repair (failed),-95.8,,0.0,,,,"extracted: setup -95.8 ps, hold -23.0 ps; 98 slew buffers, 236 resized, 268 hold buffers (592 cells); router: 96,314 violations at 20% of the first iteration, 4,489 pin not visited, 2,942 checkConnectivity break; no database"
+ring_pass8_eco_timing2,hwq_ring,route ECO with timing repair and the changed cells' nets ripped up (stopped),,,,,,,"1,181 nets rerouted; 1,087,987 violations at 90% of the first iteration; stopped, stage put back"
+ring_pass8_route_eco,hwq_ring,route ECO,,,,,0,,"3 nets ripped up and rerouted on the routed database: 420, 372, 365, 23 ... 1, 0 in 12 iterations, 35.3 min at 12 threads"
+ring_pass8_signoff,hwq_ring,sign-off,-96.4,,-23.2,,0,3384.1,"SIGNOFF OPEN, 24 passed; open: parasitics, slack, clocks, electrical, levels; routing, drc, lvs pass; the MBIST controller path passes; 178 slew pins; port skew 8.4 ps; recorded"

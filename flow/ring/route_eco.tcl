@@ -9,8 +9,8 @@
 #
 # Timing is not repaired here. A round that repaired slew, setup and hold on the extracted wires (592 cells new
 # or resized) before the router's second run got 96,314 violations a fifth of the way through the first
-# iteration, nets whose new pins no guide reached ("pin not visited") and 2,942 broken nets
-# ("checkConnectivity break"), and ended without a database (runs/ring_pass8.rst).
+# iteration, 4,489 "pin not visited" and 2,942 "checkConnectivity break" errors, and ended without a database
+# (runs/ring_pass8.rst).
 
 set reports $::env(RING_REPORTS)
 file mkdir $reports
