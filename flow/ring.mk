@@ -104,10 +104,13 @@ ring-route: ring-cts
 	  env $(RING_LATE_ENV) RING_IN=$(RING_GRT_ODB) RING_OUT=$(RING_ROUTE_ODB) \
 	  openroad -exit -no_init -threads $(RING_ROUTE_THREADS) flow/ring/detail_route.tcl
 	@$(RING_STAGE) $(RING_BUILD)/route_eco.hash $(RING_BUILD)/logs/route_eco.log $(RING_ROUTE_ODB) \
-	  $(RING_BUILD)/reports/route_drc.rpt flow/ring/route_eco.tcl -- \
-	  env $(RING_LATE_ENV) RING_IN=$(RING_ROUTE_ODB) RING_ROUTE_DRC=$(RING_BUILD)/reports/route_drc.rpt \
-	    RING_OUT=$(RING_ROUTE_ECO_ODB) \
-	  openroad -exit -no_init -threads $(RING_ROUTE_THREADS) flow/ring/route_eco.tcl
+	  $(RING_BUILD)/reports/route_drc.rpt flow/ring/route_eco_extract.tcl flow/ring/route_eco.tcl $(RING_CORNER_TCL) -- \
+	  sh -c 'env $(RING_LATE_ENV) RING_IN=$(RING_ROUTE_ODB) RING_SPEF=$(RING_BUILD)/route_eco.spef \
+	      $(RING_OPENROAD) flow/ring/route_eco_extract.tcl && \
+	    env $(RING_LATE_ENV) RING_IN=$(RING_ROUTE_ODB) RING_ROUTE_DRC=$(RING_BUILD)/reports/route_drc.rpt \
+	      RING_SPEF=$(RING_BUILD)/route_eco.spef RING_OUT=$(RING_ROUTE_ECO_ODB) \
+	      openroad -exit -no_init -threads $(RING_ROUTE_THREADS) flow/ring/route_eco.tcl && \
+	    rm -f $(RING_BUILD)/route_eco.spef'
 
 ring-final: ring-route
 	@$(RING_STAGE) $(RING_BUILD)/final.hash $(RING_BUILD)/logs/final.log $(RING_ROUTE_ECO_ODB) flow/ring/final.tcl -- \

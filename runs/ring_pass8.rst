@@ -1,5 +1,5 @@
-Top eighth pass: MBIST setup repair, and a post-route ECO for the router's last violations
-==========================================================================================
+Top eighth pass: MBIST setup repair, and a post-route ECO with repair on the routed wires
+=========================================================================================
 
 What changed
 ------------
@@ -10,13 +10,18 @@ What changed
   (the func and mbist SDCs differ only in that case). This is the change
   of the stopped seventh pass without its SLVT hold buffers
   (runs/ring_pass6.rst).
-- A new stage after the detailed route (flow/ring/route_eco.tcl,
-  ``route_eco`` in flow/ring.mk) reads the router's report, takes away the
-  wires of every signal net named in a violation and runs the router again
-  on the routed database. The final stage reads its database. It fails on
-  a missing report, an unparsed line in it or a net it cannot find; fed a
-  report with a stray line (``something odd``) it stopped with
-  ``ring route eco: unparsed line`` and exit status 1.
+- A new stage after the detailed route (``route_eco`` in flow/ring.mk).
+  A first session (flow/ring/route_eco_extract.tcl) extracts the routed
+  database and writes its SPEF. A second (flow/ring/route_eco.tcl) reads
+  the router's report and that SPEF, repairs slew, setup (``bist_mode``
+  free) and hold (10 ps margin, the top's scan inputs into the stops
+  included) on the extracted wires, takes away the wires of every signal
+  net on a new or changed cell and of every net named in a violation, and
+  runs the router again on the routed database. The final stage reads its
+  database. The stage fails on a missing report, an unparsed line in it, a
+  net it cannot find or a missing SPEF; fed a report with a stray line
+  (``something odd``) it stopped with ``ring route eco: unparsed line`` and
+  exit status 1. It reached this form in three steps, below.
 
 The eighth pass
 ---------------
@@ -37,6 +42,9 @@ global route, repaired   -68.7 ps         -15.7 ps         161 hold buffers; TNS
 detailed route           2 violations                      29 iterations, 69.1 min
 route ECO                0 violations                      3 nets rerouted, 12
                                                            iterations, 35.3 min
+route ECO with repair    -95.8 ps         0.0 ps           592 cells, 1,181 nets
+                         (extracted,      (extracted,      rerouted, 13 iterations,
+                         after repair)    after repair)    39.9 min; 0 violations
 =======================  ===============  ===============  ============================
 
 The first iterations of the detailed route shared the machine with a
@@ -68,8 +76,8 @@ and ``net13286``; the router's violations went 420, 372, 365, 23, 17, 17,
 2, 2, 1, 1, 1 and 0, in 35.3 minutes at 12 threads. ``make ring-final
 ring-views`` then built the final database, GDS and views.
 
-A timing round in the ECO, taken out
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Repair rounds in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stage was first written to repair timing on the extracted wires before
 the second route: the layout extracted with the kit's rules, slew repaired
@@ -88,9 +96,9 @@ the round, so the incremental global route had added guides for the changed
 nets). A fifth of the way through its first iteration it stood at 96,314
 violations, with 4,489 ``pin not visited`` errors on nets of the round
 (``scan_out[58]``, ``net13370`` ...) and 2,942 ``checkConnectivity break``
-errors, and the stage failed without a
-database. The timing round was taken out, and the stage reroutes only the
-violations' nets; its header keeps the reason.
+errors, and the stage failed without a database. The timing round was
+taken out, and the stage rerouted only the violations' nets (e14b6ea);
+the sign-off below under "plain reroute" is that stage's result.
 
 A second version then took away the wires of every signal net on a new or
 changed cell as well (1,181 nets), so that no kept wire missed a moved or
@@ -102,9 +110,30 @@ and run an incremental global route around the repair, which the plain
 reroute does not. A third trial (8 threads, scratch) renamed the 637 nets
 on the eighth pass's routed database, took the wires of the three
 violations' nets and ran one router iteration: 420 violations, as the
-landed stage's first iteration had, so the renaming is not the cause; the
-repair's incremental global route and legalization remain to be traced.
-The stop's fourth ECO attempts met the same errors (runs/stop_eco4.rst).
+plain stage's first iteration had, so the renaming is not the cause. A
+fourth trial did the same after extracting the layout in the session:
+98,930 violations at 20% of the first iteration, 515,764 at 30% and
+572,216 at 40%, when it was stopped. The extraction itself leaves the
+routed wires in a form that the router, run afterwards in the same
+session, no longer reads as they were. The stop's fourth ECO attempts had
+extracted in the router's session too, and met the same errors
+(runs/stop_eco4.rst).
+
+The repair round, in two sessions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage now runs two OpenROAD sessions: the first
+(flow/ring/route_eco_extract.tcl) renames the 637 nets, extracts the
+routed database and writes its SPEF; the second reads the routed database
+again, renames alike, reads that SPEF at both corners and runs the repair
+round of the second version (1,181 nets without wires, the changed nets'
+guides from the incremental global route), then the router. The repair
+was the same as before to the cell: 98 slew buffers, 236 resized, 268
+hold buffers, 592 cells, setup -95.8 ps (the client ports, with no top
+cell to repair) and hold 0.0 ps on the extracted wires. The router's
+violations went 9,446, 1,661, 1,424, 511, 241, 84, 69, 69, 8, 7, 6, 6 and
+0, with no ``pin not visited`` or ``checkConnectivity`` error, in 39.9
+minutes for the stage at 12 threads.
 
 Client ports
 ------------
@@ -134,108 +163,116 @@ the strip).
 Sign-off of the eighth pass
 ---------------------------
 
+Plain reroute (e14b6ea)
+~~~~~~~~~~~~~~~~~~~~~~~
+
 ``signoff run signoff/hwq_ring.toml -j 14 --record`` on the final database
 (the stop after its third ECO). The first run failed routing, DRC and LVS
 for one reason only, each check's own items all passing: the pending rows
 of the sixth pass's router violations, which now matched nothing
 (``nothing fails under the pending row hwq_ring:routing: remove the row``).
 The three rows were taken out of ``signoff/pending``, the slack, clocks and
-electrical rows given this pass's figures, and the run repeated:
+electrical rows given this pass's figures, and the run repeated: SIGNOFF
+OPEN, 24 passed (11f8079).
 
-**SIGNOFF OPEN, 24 passed**; open: parasitics (the ``tool:`` row, unchanged),
-slack, clocks, electrical and levels (the stop's own sign-off is OPEN).
-Routing (0 violations, 0 opens, 0 shorts), DRC (258 rules on the 249 of
-the die's 1,243 windows that the deck drew; 246,273 markers in 16 rules
-that stock blocks break too, which it does not judge) and LVS (metal and
-vias traced to the cells' pins, the stops not checked inside, since the
-kit has no LVS deck: 0 shorts, 0 of 24,601 nets open) pass, and so do port register skew (8.4 ps slow, 5.8 ps typical,
-6.7 ps fast, 0 of 265 over), IR (VDD 1.74%, VSS 1.88%), power (222.9 mW),
-equivalence, gate-level bench, crossings, exceptions and mutants.
+With the repair round
+~~~~~~~~~~~~~~~~~~~~~
 
-==============================  ===============================  ===============================
-Check                           Sixth pass                       Eighth pass
-==============================  ===============================  ===============================
-routing, DRC, LVS               2 router violations: fail        clean: pass
-setup, slow, mbist              -507.9 ps                        -96.4 ps, the client ports
-                                (``u_mbist.element[1]`` to       (the controller's path passes)
-                                ``bist_cmd_write``)
-setup, slow, func               -77.3 ps (stop 0's answers;      -96.4 ps (``client_rsp_ready[1]``
-                                client ports -75.4 ps; 197       into stop 1; 223 endpoints);
-                                endpoints)                       -90.6 ps from stop 7 into the
-                                                                 station's ``ring_out_flit[5]``
-hold, fast                      -22.9 ps (8 endpoints)           -23.2 ps (``ring_out_flit[68]``
-                                                                 into an egress entry's scan
-                                                                 input; 28 endpoints)
-clock-pin slew, typical         1 pin, 60.1 ps                   1 pin, 63.3 ps
-slew over 320 ps, slow          159 pins, worst 482.5 ps         178 pins, worst 569.2 ps
-port register skew, slow        13.9 ps                          8.4 ps
-cell area                       3,383.3 um2                      3,384.1 um2
-==============================  ===============================  ===============================
+The same command on the final database of the stage with its repair
+round: **SIGNOFF OPEN, 24 passed**; open: parasitics (the ``tool:`` row,
+unchanged), slack, clocks, electrical and levels (the stop's own sign-off
+is OPEN). Routing (0 violations, 0 opens, 0 shorts), DRC (258 rules on the
+249 of the die's 1,243 windows that the deck drew; the markers of 16 rules
+that stock blocks break too are not judged) and LVS (metal and vias traced
+to the cells' pins, the stops not checked inside, since the kit has no LVS
+deck: 0 shorts, 0 opens) pass, and so do hold in every mode and corner,
+port register skew (8.2 ps slow, 5.2 ps typical, 6.2 ps fast, 0 of 265
+over), IR (VDD 1.74%, VSS 1.88%), power (222.9 mW), equivalence, gate-level
+bench, crossings, exceptions and mutants.
 
-The eighth pass gains the clean route, DRC and LVS and the MBIST path, and
-loses about 21 ps on the client ports and a few ps elsewhere: the route
-differs, and nothing after it repairs timing. The client ports' worst is a
-path with no top cell on it (port to stop pin); it moved because the
-sign-off's reference register and the stops' clock pins moved with the
-route. The station's ``ring_out_flit`` registers now take the worst
-non-client setup and slew: their inputs pass an ``NAND2x1`` with a fanout
-of 10 (204 ps of slew) and an ``AO32x2`` driving 27 fF (229 ps).
+==========================  =====================  =====================  =====================
+Check                       Sixth pass             Eighth, plain reroute  Eighth, with repair
+==========================  =====================  =====================  =====================
+verdict                     FAIL, 21 passed        OPEN, 24 passed        OPEN, 24 passed
+routing, DRC, LVS           2 router violations    clean                  clean
+setup, slow, func           -77.3 ps, 197          -96.4 ps, 223          -97.9 ps, 96
+                            endpoints              endpoints              endpoints
+worst non-client setup      -77.3 ps (stop 0's     -90.6 ps (into the     -93.5 ps (into the
+                            answers)               station)               station)
+setup, slow, mbist          -507.9 ps              -96.4 ps (client       -97.9 ps (client
+                            (controller)           ports)                 ports)
+hold                        -22.9 ps (fast)        -23.2 ps (fast), 28    passes, +0.1 ps
+                                                   endpoints              (fast)
+slew over 320 ps, slow      159 pins, worst        178 pins, worst        5 pins, worst
+                            482.5 ps               569.2 ps               358.3 ps
+clock-pin slew, typical     1 pin, 60.1 ps         1 pin, 63.3 ps         1 pin, 65.5 ps
+port register skew, slow    13.9 ps                8.4 ps                 8.2 ps
+cell area                   3,383.3 um2            3,384.1 um2            3,412.4 um2
+==========================  =====================  =====================  =====================
+
+The repair round takes hold to a pass everywhere and slew from 178 pins to
+5, and leaves setup to the client ports, which have no top cell on them,
+and to the station's inputs: ``u_gateway.in_queue[1]`` to
+``ring_out_flit[133]`` misses by 93.5 ps through ``wire19953``, a
+``BUFx2_ASAP7_75t_L`` that the slew repair put on 39 fF (197 ps of slew),
+whose load ``wire13374`` is also the worst slew pin (358.3 ps). The
+client ports moved by a few ps with each route, since the sign-off's
+reference register and the stops' clock pins move with it.
 
 Project checks
 --------------
 
-``scripts/own_checks.sh`` (8 steps at a time, 9 min 16 s) on both levels'
-sign-off outputs, the stop after its third ECO: 16 passed, 8 failed.
+``scripts/own_checks.sh`` (8 steps at a time) on both levels' sign-off
+outputs, the stop after its third ECO, on each of the two final databases:
+16 passed and 8 failed on the plain reroute (9 min 16 s), 14 passed and 10
+failed with the repair round (8 min 46 s).
 
-====================  ===================================================
-Check                 Eighth pass
-====================  ===================================================
-flat timing, slow     setup -94.9 ps in func and mbist
-                      (``client_wr_valid[1]`` into stop 1's head gate
-                      enable, 442 and 447 endpoints) and -58.2 ps from
-                      ``rst_n`` to stop 0's reset synchronizer in every
-                      mode (its ``set_max_delay`` of 1,000 ps without
-                      clock latency; the top's run with the stop's view,
-                      which counts the stop's clock latency at the pin,
-                      has +243.7 ps); hold -11.1 ps (15 endpoints); the
-                      MBIST controller's path passes (sixth pass
-                      -508.4 ps)
-flat timing, fast     hold -26.0 ps from ``client_rsp_ready[6]`` into
-                      stop 6's client port (619 endpoints), -23.2 ps in
-                      shift (147 endpoints)
-SRAM slack, slow      func 69.5 ps flat on all 64 macros (63.7 ps stop
-                      alone), mbist 189.7 ps: pass
-port clocks           slow: 54.8 ps off the mean at stop 1's
-                      ``client_rsp_data[65]`` register against 50 ps in
-                      func and mbist (fail; sixth pass 49.0 ps); fast
-                      49.5 ps, shift 65.4 and 69.5 ps against 500 ps: pass
-SLVT, summed IR       stop 11.4%, top 16.5%, all 11.8%; VDD 2.05%, VSS
-                      2.30% (3%): pass
-scan shift            8 stop chains (801 shifts) and 68 top chains (898
-                      shifts): pass
-gate-level MBIST      1,286 cycles, all 64 macros pass, and a fault flags
-                      its macro alone
-reset, scan paths     four-state reset check and the stop's scan path
-                      proof: pass
-====================  ===================================================
+====================  =========================  =========================
+Check                 Plain reroute              With repair
+====================  =========================  =========================
+flat timing, slow     setup -94.9 ps func and    setup -95.1 ps func and
+                      mbist (client ports, 442   mbist (``client_wr_valid``
+                      endpoints), -58.2 ps       ``[1]`` into stop 1, 314
+                      ``rst_n`` into stop 0;     endpoints), -55.8 ps
+                      hold -11.1 ps (15          ``rst_n`` into stop 0;
+                      endpoints)                 hold -6.3 ps (2 endpoints)
+flat timing, fast     hold -26.0 ps (client      hold -26.3 ps
+                      ports, 619 endpoints),     (``client_rsp_ready[6]``
+                      shift -23.2 ps             into stop 6, 638
+                                                 endpoints), shift -14.2 ps
+SRAM slack, slow      func 69.5 ps flat, mbist   the same: pass
+                      189.7 ps: pass
+port clocks           slow 54.8 ps (fail), fast  slow 55.5 ps, fast 50.0 ps
+                      49.5 ps                    (both fail, against 50 ps)
+SLVT, summed IR       top 16.5%, all 11.8%;      top 17.1%, all 11.9%;
+                      2.30%: pass                2.30%: pass
+scan shift            76 chains: pass            76 chains: pass
+gate-level MBIST      1,286 cycles, 64 macros:   1,286 cycles, 64 macros:
+                      pass                       pass
+reset, scan paths     pass                       pass
+====================  =========================  =========================
+
+The ``rst_n`` miss is the top's ``set_max_delay`` of 1,000 ps without clock
+latency on the wire to stop 0's synchronizer (six repeaters over about
+1,000 um); the top's own run with the stop's view passes it (+246.2 ps),
+since the view counts the stop's clock latency at the pin.
 
 Next
 ----
 
-- Timing after the route. The route ECO reroutes cleanly but repairs
-  nothing; both repair rounds broke the router's second run. Trace which
-  step disturbs it (the incremental global route, the legalization of the
-  new cells, or the resized cells' pins) on one small change at a time,
-  with one router iteration each (about 5 minutes at 12 threads).
-- Client ports (-96.4 ps setup, -26.0 ps hold flat): the window is the
-  stop's. Move the stop's entry clock gates' clocks nearer its register
-  mean, or give the stop's port budget the top's derate (about 120 ps over
-  both checks), then rebuild the stop and the top.
-- The gateway station's ``ring_out_flit`` inputs (-90.6 ps, 569.2 ps of
-  slew): a high-fanout ``NAND2x1`` and an ``AO32x2`` on 27 fF that the
-  global route stage's repair left.
-- ``rst_n`` to stop 0 (-58.2 ps flat): buffer its wire for speed, not only
-  for slew, or give it a stronger first repeater.
+- Client ports (-97.9 ps setup at the top, -26.3 ps hold flat): the window
+  is the stop's. Move the stop's entry clock gates' clocks nearer its
+  register mean, or give the stop's port budget the top's derate (about
+  120 ps over both checks), then rebuild the stop and the top.
+- The route ECO's slew repair: a ``BUFx2_ASAP7_75t_L`` on 39 fF
+  (``wire19953``) now sets the worst non-client setup (-93.5 ps) and the
+  worst slew pin (358.3 ps); a larger slew margin, or a setup round after
+  the slew round on those nets.
+- ``rst_n`` to stop 0 (-55.8 ps flat): buffer its wire for speed, not only
+  for slew.
+- Port clocks at stop 1's client port registers, 55.5 ps off the mean
+  (project check), and the clock pin at 65.5 ps: the route moves them by a
+  few ps each pass.
 - The via stacks at x = 1,113 um under the NoC register columns are where
   both passes' router left their last violations; the ECO reroutes them,
   but free tracks there would let the detailed route finish alone.

@@ -70,3 +70,7 @@ ring_pass8_eco_timing,hwq_ring,route ECO with timing repair (failed),-95.8,,0.0,
 ring_pass8_eco_timing2,hwq_ring,route ECO with timing repair and the changed cells' nets ripped up (stopped),,,,,,,"1,181 nets rerouted; 1,087,987 violations at 90% of the first iteration; stopped, stage put back"
 ring_pass8_route_eco,hwq_ring,route ECO,,,,,0,,"3 nets ripped up and rerouted on the routed database: 420, 372, 365, 23 ... 1, 0 in 12 iterations, 35.3 min at 12 threads"
 ring_pass8_signoff,hwq_ring,sign-off,-96.4,,-23.2,,0,3384.1,"SIGNOFF OPEN, 24 passed; open: parasitics, slack, clocks, electrical, levels; routing, drc, lvs pass; the MBIST controller path passes; 178 slew pins; port skew 8.4 ps; recorded"
+ring_eco_trial_rename,hwq_ring,route ECO trial (scratch),,,,,420,,"eighth pass's routed database: 637 nets renamed, the 3 violations' nets ripped up, one router iteration at 8 threads: 420, as the plain stage"
+ring_eco_trial_extract,hwq_ring,route ECO trial (scratch),,,,,572216,,"as the rename trial, with extraction in the same session: 98,930 at 20% and 572,216 at 40% of the first iteration, stopped; the extraction disturbs a later router run in its session"
+ring_pass8_eco_repair,hwq_ring,route ECO with repair (extraction in its own session),-95.8,,0.0,,0,,"98 slew buffers, 236 resized, 268 hold buffers (592 cells), 1,181 nets rerouted: 9,446, 1,661, 1,424, 511, 241, 84, 69, 69, 8, 7, 6, 6, 0 in 13 iterations, 39.9 min at 12 threads; figures after repair on the extracted wires"
+ring_pass8_signoff_repair,hwq_ring,sign-off,-97.9,,0.1,,0,3412.4,"SIGNOFF OPEN, 24 passed; open: parasitics, slack (setup only: client ports and the station), clocks, electrical (5 slew pins), levels; hold passes everywhere; recorded"

@@ -1,17 +1,20 @@
-# Post-route ECO of the ring top, on the detailed route's database: the nets at the router's remaining
-# violations lose their wires, and the router runs again. On a routed database it starts from the wires that
-# it finds, so its first iteration disturbs a few hundred places around them, and the later ones mend them.
+# Post-route ECO of the ring top, on the detailed route's database. Slew, setup and hold are repaired on the
+# extracted wires of both corners; every net on a new or changed cell, and every net named in one of the
+# router's remaining violations, loses its wires; and the router runs again. On a routed database it starts
+# from the wires that it finds and routes the nets that have none.
 #
 # The sixth pass ended its 29 router iterations with two violations (an M4 spacing and an M6 short to the power
-# via stacks among the NoC register columns, runs/ring_pass6.rst), and the eighth two more at the same x. A
-# trial on the sixth pass's database took its two nets' wires away and came to 378 violations after the first
-# iteration and 367 after the third (runs/ring_pass8.rst).
+# via stacks among the NoC register columns, runs/ring_pass6.rst), and the eighth two more at the same x. No
+# stage before this one saw the routed wires: the eighth pass, routed clean by a reroute of those nets alone,
+# left 178 pins over the slew limit, -90.6 ps of setup in the gateway's station and -23.2 ps of hold at the fast
+# corner (runs/ring_pass8.rst).
 #
-# Timing is not repaired here. A round that repaired slew, setup and hold on the extracted wires (592 cells new
-# or resized) before the router's second run got 96,314 violations a fifth of the way through the first
-# iteration, 4,489 "pin not visited" and 2,942 "checkConnectivity break" errors, and ended without a database
-# (runs/ring_pass8.rst).
+# The extraction runs in a session of its own (flow/ring/route_eco_extract.tcl). Two earlier versions extracted
+# in this session, and the router then stood at 96,314 and 1,087,987 violations in its first iteration.
 
+set ring_corners {slow fast}
+source [file join [file dirname [info script]] corners.tcl]
+source flow/common/constraints.tcl
 set reports $::env(RING_REPORTS)
 file mkdir $reports
 
@@ -63,7 +66,120 @@ foreach name $ripped {
   lappend ripped_nets $net
 }
 
-# The nets at the router's violations lose their wires; their guides stay, so the router routes them again
+# The extraction session renamed the nets named like instances (flow/ring/route_eco_extract.tcl), and the SPEF
+# uses those names, so they are renamed here alike
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "ring route eco: $renamed nets renamed"
+
+# Parasitics of the routed wires, extracted in a session of their own (flow/ring/route_eco_extract.tcl)
+set spef $::env(RING_SPEF)
+if {![file exists $spef]} {
+  error "ring route eco: no extracted parasitics $spef"
+}
+foreach corner $ring_corners {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc_strict $::env(RING_SDC)
+puts [format "ring route eco: extracted, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# The global router's settings of flow/ring/global_route.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+global_route -start_incremental
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+# The resizer sizes the wires of its own buffers by the platform's estimates
+source $platform/setRC.tcl
+
+# Slew: no stage before this one saw the routed wires, and the sixth and eighth passes left 159 and 178 pins over
+# the 320 ps limit at the slow corner (worst 482.5 and 569.2 ps). The test inputs are free here, as in the placement stage, so that the gated
+# scan outputs are not constants that the resizer leaves alone.
+unset_case_analysis [get_ports {scan_en bist_mode scan_mode}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en bist_mode scan_mode}]
+
+# Setup, in the MBIST mode too (bist_mode free, as in the tree and global route stages)
+unset_case_analysis [get_ports bist_mode]
+repair_timing -setup -repair_tns 100
+set_case_analysis 0 [get_ports bist_mode]
+
+# Hold repair with the exceptions of the global route stage (flow/ring/global_route.tcl): the test pins free
+# and cut, no buffers on the client ports, which lie on the stops' pins
+unset_case_analysis [get_ports {scan_en bist_mode}]
+set_false_path -from [get_ports {scan_en bist_mode}]
+set client_pins [get_pins -filter "direction == input" u_stop*/client_*]
+set_false_path -hold -through $client_pins
+set client_outputs [get_ports -filter "direction == output" client_*]
+set_false_path -hold -to $client_outputs
+# The top's scan inputs that run straight into a stop's chain are cut by the functional SDC (its scan_en case
+# does not reach into the stops), so no stage repaired their hold, and the sixth pass missed it in shift by up
+# to 20.2 ps at the fast corner (scan_in[63] into stop 7). With scan_en free their hold checks are the shift
+# mode's, so they are timed here.
+set stop_scan_pins [get_pins {u_stop*/scan_in[*]}]
+unset_path_exceptions -through $stop_scan_pins
+# The margin covers the change of the wires that the router's second run moves (a first round on the stop saw
+# up to 28 ps, runs/stop_eco4.rst, from a route of every net; this run keeps most wires)
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]} {
+  puts "ring route eco: hold repair stopped: $message"
+}
+set_false_path -through $stop_scan_pins
+unset_path_exceptions -hold -through $client_pins
+unset_path_exceptions -hold -to $client_outputs
+unset_path_exceptions -from [get_ports {scan_en bist_mode}]
+set_case_analysis 0 [get_ports {scan_en bist_mode}]
+puts [format "ring route eco: after repair on the extracted wires, setup %.1f ps, hold %.1f ps" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Only new and resized cells move while legalizing
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $name
+  }
+}
+puts "ring route eco: [llength $changed] cells new or resized"
+detailed_placement -max_displacement {40 30}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/route_eco_congestion.rpt
+
+# The nets at the router's violations, and every signal net on a new or changed cell, lose their wires. The
+# incremental global route above gave the changed nets their guides; the others keep theirs.
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && $net ni $ripped_nets} {
+      lappend ripped_nets $net
+    }
+  }
+}
+puts "ring route eco: [llength $ripped_nets] nets to route again"
 foreach net $ripped_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -72,7 +188,7 @@ foreach net $ripped_nets {
 
 # The router's settings of flow/ring/detail_route.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-if {[llength $ripped] == 0} {
+if {[llength $ripped_nets] == 0} {
   puts "ring route eco: nothing to route again"
 } else {
   detailed_route -output_drc $reports/route_eco_drc.rpt -droute_end_iter 30 -verbose 1

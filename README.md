@@ -17,14 +17,15 @@ SIGNOFF OPEN: 25 checks pass, setup passes in every mode, and hold (-9.82 ps
 at two scan inputs) and slew (one pin) stand in `signoff/pending`
 (runs/stop_eco3.rst). The top's eighth pass, built by the committed flow,
 repairs the MBIST paths with the functional ones and ends with a post-route
-ECO stage that reroutes the nets at the router's last violations. Its full
-`signoff` run ends in SIGNOFF OPEN with 24 checks passing and none failing:
-routing, DRC and LVS are clean, port register skew passes (8.4 ps against
-50 ps), and the MBIST controller's path (-507.9 ps in the sixth pass) passes.
-Open: setup misses by 96.4 ps at the client ports into the stops and by
-90.6 ps into the gateway station, hold by 23.2 ps at the fast corner, 178
-pins over the slew limit, one clock pin at 63.3 ps, the parasitics `tool:`
-row and the stop's own open items (runs/ring_pass8.rst).
+ECO stage that repairs slew, setup and hold on the extracted wires and
+routes the changed nets again. Its full `signoff` run ends in SIGNOFF OPEN
+with 24 checks passing and none failing: routing, DRC and LVS are clean,
+hold passes in every mode and corner, port register skew passes (8.2 ps
+against 50 ps), and the MBIST controller's path (-507.9 ps in the sixth
+pass) passes. Open: setup misses by 97.9 ps at the client ports into the
+stops and by 93.5 ps into the gateway station, 5 pins over the slew limit,
+one clock pin at 65.5 ps, the parasitics `tool:` row and the stop's own
+open items (runs/ring_pass8.rst).
 
 ## Targets and results
 
@@ -47,14 +48,14 @@ row and the stop's own open items (runs/ring_pass8.rst).
 | Stop clock-pin slew, port register skew | 60 ps, 50 ps | 43.7 ps, 33.5 ps | stop `signoff` |
 | Stop static IR drop | 0.75% | 0.42% | stop `signoff`, runs/stop_ir.rst |
 | Stop DRC, LVS, routing, equivalence, gate-level bench | clean, pass | clean, pass | stop `signoff` |
-| SLVT share | at most 35% of cells | stop 11.4%, top 16.5%, all 11.8% (eighth pass with the stop after its third ECO) | `scripts/check_targets.tcl` |
-| Top setup and hold, extracted, with the stops' views | no negative slack | eighth pass: setup -96.4 ps at the slow corner in func and mbist (the client ports into the stops; -90.6 ps from stop 7 into the gateway station); the MBIST controller's path passes (sixth pass -507.9 ps); hold -23.2 ps at the fast corner (28 endpoints in func), -11.1 ps at the slow corner (pending) | top `signoff`, runs/ring_pass8.rst |
-| Flat timing, every mode, slow and fast | no negative slack | eighth pass: setup -94.9 ps (func and mbist, `client_wr_valid[1]` into stop 1, 442 endpoints) and -58.2 ps (`rst_n` to stop 0's reset synchronizer, every mode) at the slow corner; hold -26.0 ps at the fast corner (`client_rsp_ready[6]` into stop 6, 619 endpoints), -23.2 ps in shift, -11.1 ps at the slow corner (pending) | `scripts/flat_timing.tcl`, runs/ring_pass8.rst |
+| SLVT share | at most 35% of cells | stop 11.4%, top 17.1%, all 11.9% (eighth pass with the stop after its third ECO) | `scripts/check_targets.tcl` |
+| Top setup and hold, extracted, with the stops' views | no negative slack | eighth pass: setup -97.9 ps at the slow corner in func and mbist (the client ports into the stops, 96 endpoints; -93.5 ps into the gateway station); the MBIST controller's path passes (sixth pass -507.9 ps); hold passes in every mode and corner (pending) | top `signoff`, runs/ring_pass8.rst |
+| Flat timing, every mode, slow and fast | no negative slack | eighth pass: setup -95.1 ps (func and mbist, `client_wr_valid[1]` into stop 1, 314 endpoints) and -55.8 ps (`rst_n` to stop 0's reset synchronizer, every mode) at the slow corner; hold -26.3 ps at the fast corner (`client_rsp_ready[6]` into stop 6, 638 endpoints), -14.2 ps in shift, -6.3 ps at the slow corner (pending) | `scripts/flat_timing.tcl`, runs/ring_pass8.rst |
 | Functional SRAM setup slack, 64 macros | at least 50 ps | func: 69.5 ps flat (eighth pass, all 64 macros), 63.7 ps stop alone; mbist 189.7 ps flat | `scripts/sram_slack.tcl`, runs/ring_pass8.rst |
-| Top routing, DRC, LVS | clean | eighth pass: clean after the route ECO (the detailed route left 2 violations by the M5-to-M8 via stacks at x = 1,113 um, rerouted); DRC on the 249 of 1,243 windows drawn | top `signoff`, runs/ring_pass8.rst |
+| Top routing, DRC, LVS | clean | eighth pass: clean after the route ECO (the detailed route left 2 violations by the M5-to-M8 via stacks at x = 1,113 um; the ECO rerouted them with 1,181 changed nets); DRC on the 249 of 1,243 windows drawn | top `signoff`, runs/ring_pass8.rst |
 | Top static IR drop, and summed with the stop's | 2.25%, 3% summed | VDD 1.74%, VSS 1.88%; summed VDD 2.05%, VSS 2.30% (eighth pass) | top `signoff`, `scripts/check_targets.tcl`, runs/ring_pass8.rst |
-| Top port register skew, clock-pin slew | 50 ps, 60 ps | 8.4 ps (slow), 5.8 ps (typical), 6.7 ps (fast); 1 clock pin at 63.3 ps at the typical corner (pending) | top `signoff`, runs/ring_pass8.rst |
-| Top slew | 320 ps | eighth pass: 178 pins over at the slow corner, worst 569.2 ps (sixth pass 159, worst 482.5 ps) (pending) | top `signoff`, runs/ring_pass8.rst |
+| Top port register skew, clock-pin slew | 50 ps, 60 ps | 8.2 ps (slow), 5.2 ps (typical), 6.2 ps (fast); 1 clock pin at 65.5 ps at the typical corner (pending) | top `signoff`, runs/ring_pass8.rst |
+| Top slew | 320 ps | eighth pass: 5 pins over at the slow corner, worst 358.3 ps (sixth pass 159, worst 482.5 ps) (pending) | top `signoff`, runs/ring_pass8.rst |
 | Scan shift on the final netlists | every chain | 68 top chains and 8 stop chains pass (eighth pass, the stop after its third ECO) | `scripts/scan_shift.sh`, runs/ring_pass8.rst |
 
 The stop's figures are from its full `signoff` run on the final database
@@ -64,10 +65,11 @@ committed flow on those stop views and recorded in runs/signoff.csv
 (runs/ring_pass8.rst). Rows that name the fifth, third or second pass give
 checks that were not run again on the eighth (runs/ring_pass5.rst,
 runs/ring_pass3.rst, runs/ring_pass2.rst). The project checks of `make signoff`
-(`scripts/own_checks.sh`) ran on the eighth pass: 16 passed and 8 failed,
-the six flat timing runs and the port clocks at the slow corner in func and
-mbist (54.8 ps off the mean at stop 1's `client_rsp_data[65]` register
-against 50 ps; 49.0 ps in the sixth pass). The SRAM slack, SLVT share,
+(`scripts/own_checks.sh`) ran on the eighth pass: 14 passed and 10 failed,
+the six flat timing runs and the port clocks in func and mbist at both
+corners (stop 1's client port registers 55.5 ps off the mean at the slow
+corner and 50.0 ps at the fast one, against 50 ps; 49.0 ps in the sixth
+pass). The SRAM slack, SLVT share,
 summed IR, scan shift, gate-level MBIST and four-state reset checks pass.
 
 ## Running it
@@ -92,9 +94,11 @@ mode), `make model` (Murphi protocol models, outside CI, installs Debian's
 Each stage saves a database and runs again only when the content of its
 inputs changes. Stages run at fixed thread counts (the stop 8, the top 4, the
 top's detailed route and its route ECO 12), so a rerun repeats a result. The
-top's route ECO (flow/ring/route_eco.tcl) takes the wires of the nets that
-the detailed route's report names and routes them again on the routed
-database; the final stage reads its result.
+top's route ECO extracts the routed database in a session of its own
+(flow/ring/route_eco_extract.tcl), then repairs slew, setup and hold on
+those wires, takes the wires of the changed nets and of the nets that the
+detailed route's report names, and routes them again on the routed
+database (flow/ring/route_eco.tcl); the final stage reads its result.
 
 ## RTL freeze
 
@@ -129,22 +133,13 @@ and, for the protocol models, rumur.
 Every miss below also stands in `signoff/pending` with its figure, and the
 run records in `runs/` give the diagnosis.
 
-- Top timing after the route: no stage repairs timing on the routed wires.
-  Two versions of a repair round inside the route ECO (slew, setup with
-  `bist_mode` free, hold on the extracted wires; 592 cells new or resized)
-  broke the router's second run: 96,314 violations a fifth of the way
-  through its first iteration with the changed nets' wires kept, 1,087,987
-  at 90% with them taken away (runs/ring_pass8.rst). The same reroute with
-  the nets renamed for the SPEF but no repair came to 420 after the first
-  iteration, as the landed stage did, so the renaming is not the cause; the
-  repair's incremental global route and legalization remain to be traced.
-- Top functional setup at the slow corner: -90.6 ps from stop 7's
-  `ring_out_flit` into the gateway station's `ring_out_flit[5]` (an
-  `NAND2x1` with a fanout of 10 and an `AO32x2` driving 27 fF on the way);
-  the sixth pass's worst non-client paths (-77.3 ps on stop 0's answers,
-  -64.7 ps in the egress mux) moved with the route.
-- Client ports into the stops: -96.4 ps (`client_rsp_ready[1]`) at the slow
-  corner with the stops' views, -94.9 ps flat, and hold -26.0 ps flat at
+- Top functional setup at the slow corner: -93.5 ps from
+  `u_gateway.in_queue[1]` into the gateway station's `ring_out_flit[133]`,
+  through `wire19953`, a `BUFx2_ASAP7_75t_L` that the route ECO's slew
+  repair put on 39 fF (197 ps of slew); its load `wire13374` is the worst
+  of the 5 slew pins (358.3 ps).
+- Client ports into the stops: -97.9 ps (`client_rsp_ready[1]`) at the slow
+  corner with the stops' views, -95.1 ps flat, and hold -26.3 ps flat at
   the fast corner. The stop closes these paths with 6.3 ps at its own
   level, and its `client_rsp_ready` enters a clock gate enable whose clock
   runs 164 ps ahead of the stop's reference register. At the top the 5%
@@ -154,25 +149,24 @@ run records in `runs/` give the diagnosis.
   from the stop (its gates' clocks nearer the register mean, or margin in
   its own port budget, a stop rebuild) or from less latency in the top's
   trunk (490 ps from the `clk` pin to the middle of the strip).
-- `rst_n` to stop 0's reset synchronizer: -58.2 ps flat in every mode
+- `rst_n` to stop 0's reset synchronizer: -55.8 ps flat in every mode
   against the top's `set_max_delay` of 1,000 ps without clock latency
   (six repeaters over about 1,000 um); the top's own run with the stop's
-  view passes it (+243.7 ps), since the view counts the stop's clock
+  view passes it (+246.2 ps), since the view counts the stop's clock
   latency at the pin.
-- Top clock: port register skew passes (8.4 ps); one clock pin at 63.3 ps
+- Top clock: port register skew passes (8.2 ps); one clock pin at 65.5 ps
   against 60 ps at the typical corner, and the project's port-clock check
-  reads stop 1's `client_rsp_data[65]` register 54.8 ps off the mean at the
-  slow corner against 50 ps. Once routed, the trunk's west end
+  reads stop 1's client port registers 55.5 ps (slow) and 50.0 ps (fast)
+  off the mean against 50 ps. Once routed, the trunk's west end
   still arrives before its east end: the router put the west trunk nets
   partly on M6 and M7 and the east ones on M4 (runs/ring_pass6.rst), and
   the flow cannot yet tell it which layers a clock net takes. The clock ECO
   on the routed database (flow/ring/clock_eco.tcl, `make ring-clock-eco`,
   not chained) stays out of the chain (runs/ring_pass5.rst).
-- Top hold: -23.2 ps at the fast corner (`ring_out_flit[68]` into an
-  egress entry's scan input, 28 endpoints in func, 32 in shift), -11.1 ps
-  at the slow corner into the configuration bus registers.
-- Top slew: 178 pins over 320 ps at the slow corner (worst 569.2 ps at the
-  station's `ring_out_flit[34]`), on routed nets (the sixth pass: 159).
+- Top hold passes at the top's own sign-off; flat, with the stops'
+  netlists, it misses by 6.3 ps at the slow corner (stop 6's
+  `cfg_rsp_valid` into the configuration bus) and by 14.2 ps in shift at
+  the fast corner, besides the client ports.
 - Stop: hold -9.82 ps at two scan inputs at the fast corner after the third
   ECO's reroute, and one pin at 374.7 ps against 320 ps of slew
   (runs/stop_eco3.rst). Two attempts at these three nets failed
