@@ -81,8 +81,8 @@ The test command, run by CI on every landing:
 It runs the testbench and mutants through `signoff` at both levels, the stop's
 flow through global placement with its checks, the early sign-off runs of both
 levels and the four-state reset check, and ends with a line `N passed, N
-failed`. A clean checkout of commit 54581ab with an empty HOME passed all
-five in 658 s on this machine.
+failed`. A clean checkout of commit 1a38091 with an empty HOME passed all
+five in 627 s on this machine.
 
 Other targets: `make signoff` (both levels to GDS and their views, `signoff`
 at each and the project's own checks, hours, outside CI), `make stop-final
