@@ -116,9 +116,18 @@ repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en bist_mode scan_mode}]
 
 # Setup, in the MBIST mode too (bist_mode free, as in the tree and global route stages)
+#
+# rst_n into the stops: the stop's Liberty view folds the clock latency of its reset synchronizer (about
+# 300 ps) into the setup arc of its rst_n pin (-230 ps at the slow corner), which -ignore_clock_latency does
+# not take back. The eighth pass read +246.2 ps here and -55.8 ps in flat timing, so this repair aims at
+# 1,000 ps less that latency and 20 ps of margin.
+set stop_resets [get_pins u_stop*/rst_n]
+set_max_delay 680 -ignore_clock_latency -from [get_ports rst_n] -to $stop_resets
 unset_case_analysis [get_ports bist_mode]
 repair_timing -setup -repair_tns 100
 set_case_analysis 0 [get_ports bist_mode]
+report_checks -path_delay max -from [get_ports rst_n] -to $stop_resets -format end -group_path_count 8
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $stop_resets
 
 # Hold repair with the exceptions of the global route stage (flow/ring/global_route.tcl): the test pins free
 # and cut, no buffers on the client ports, which lie on the stops' pins

@@ -132,6 +132,66 @@ proc scan_mode_tree {} {
 }
 scan_mode_tree
 
+# Client input windows
+# At the top, the client ports count from a reference register at the east end. The 5% derate on both sides
+# of about 1.2 ns of clock latency, with no common-path credit for a reference pin, takes about 105 ps of
+# setup at the slow corner and about 90 ps of hold at the fast corner from what the stop closes alone (eighth
+# pass of the top: -97.9 ps setup against 6.3 ps here, -26.3 ps hold flat). The earlier repairs put the
+# hold buffers of every client input ahead of its fork, where the path to an early clock gate paid for the
+# hold of a late register. They are taken out here, and the repairs below run with the top's window in the
+# client budgets, so that hold buffers go only where setup can spare them.
+#
+# The read request's decode into request_select and request_valid has too little window for both. It keeps
+# the 60 ps hold window that the earlier ECOs gave every client input and takes 60 ps of setup window: with
+# 110 and 90 ps, the repair before the reroute left request_valid 64.9 ps short of hold.
+set client_inputs [get_ports {client_wr_valid client_wr_queue* client_wr_data* client_rd_valid client_rd_queue* \
+  client_rsp_ready}]
+set client_windows [dict create \
+  [get_ports {client_wr_valid client_wr_queue* client_wr_data* client_rsp_ready}] {110 90} \
+  [get_ports {client_rd_valid client_rd_queue*}] {60 60}]
+proc client_hold_buffers {ports} {
+  set found {}
+  foreach port $ports {
+    set pending [list [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[string match hold* [$inst getName]]} { lappend found $inst }
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+set merged {}
+set client_holds [client_hold_buffers $client_inputs]
+foreach inst $client_holds {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  dict set merged [$input getName] 1
+}
+puts "client inputs: [llength $client_holds] hold buffers removed, [dict size $merged] nets merged"
+
+# The merged nets keep only their first extracted segment, which spans the removed buffers, until the reroute
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+dict for {ports window} $client_windows {
+  set_input_delay {*}$outside -max [expr {400 + [lindex $window 0]}] $ports
+}
+
 # Routed wires on the lower layers were slower than the repair's estimate: pins that it left under the limit
 # read up to 57 ps over it after the reroute, so the slew margin is 40 (was 20).
 unset_case_analysis [get_ports scan_mode]
@@ -154,17 +214,18 @@ unset_clock_uncertainty -setup $sram_clocks
 report_checks -path_delay max -to [get_pins -of_objects $sram_macros -filter "direction == input"] -format end -group_path_count 3
 unset_case_analysis [get_ports bist_mode]
 set_false_path -from [get_ports bist_mode]
+# The client inputs come first, so that their buffers take only the setup that their own branches can spare
+dict for {ports window} $client_windows {
+  set_input_delay {*}$outside -min [expr {-[lindex $window 1]}] $ports
+}
 repair_timing -hold -hold_margin 6
-# Client inputs: the cluster's registers sit on the top's clock, and the top's tap reaches some stops up to
-# 48 ps after the mean register arrival of the whole ring at the fast corner (flat timing of the first full
-# pass, client_wr_data into stop 3). Hold on the client inputs is repaired as if they came 60 ps early.
-set client_inputs [get_ports {client_wr_valid client_wr_queue* client_wr_data* client_rd_valid client_rd_queue* \
-  client_rsp_ready}]
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -min -60 $client_inputs
-repair_timing -hold -hold_margin 6
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -from $client_inputs -format end -group_path_count 5
+  report_checks -path_delay min -scenes $corner -from $client_inputs -format end -group_path_count 5
+}
 set_input_delay {*}$outside -min 0 $client_inputs
+repair_timing -hold -hold_margin 6
+set_input_delay {*}$outside -max 400 $client_inputs
 unset_path_exceptions -from [get_ports bist_mode]
 set_case_analysis 0 [get_ports bist_mode]
 
