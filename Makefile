@@ -35,11 +35,19 @@ early: stop-global ring-synth
 	$(SIGNOFF) run signoff/hwq_ring.toml --early $(RING_SYNTH_V) --out build/signoff/ci_ring_early
 
 # Every level from a clean checkout to GDS, sign-off at both levels and the
-# project's own checks on their outputs; takes hours, outside CI
+# project's own checks on their outputs; takes hours, outside CI. The top is
+# parsed after the stop's views exist, since it times the stops by them. The
+# stop's sign-off runs beside the top's build, and every part runs even when
+# an earlier one fails.
 signoff:
-	$(MAKE) --no-print-directory stop-signoff
-	$(MAKE) --no-print-directory ring-signoff
-	bash scripts/own_checks.sh
+	$(MAKE) --no-print-directory stop-final stop-views
+	@mkdir -p build; \
+	$(MAKE) --no-print-directory stop-signoff > build/stop_signoff.log 2>&1 & stop=$$!; \
+	$(MAKE) --no-print-directory ring-signoff; ring=$$?; \
+	wait $$stop; stop_status=$$?; cat build/stop_signoff.log; \
+	bash scripts/own_checks.sh; own=$$?; \
+	echo "make signoff: stop sign-off $$stop_status, top build and sign-off $$ring, project checks $$own"; \
+	test $$stop_status -eq 0 -a $$ring -eq 0 -a $$own -eq 0
 
 # Protocol models, outside CI
 model:

@@ -161,9 +161,10 @@ ring-views: ring-final
 	    env $(RING_ENV) RING_MODE=$$mode RING_IN=$(RING_FINAL)/hwq_ring.odb RING_VIEWS=$(RING_BUILD)/views \
 	      $(RING_OPENROAD) flow/ring/sdc_view.tcl || exit 1; done'
 
-# Sign-off of the top on its final layout
+# Sign-off of the top on its final layout, alone on the machine by then
+RING_SIGNOFF_JOBS := 14
 ring-signoff: ring-final ring-views
-	signoff run signoff/hwq_ring.toml -j $(RING_THREADS) --out build/signoff/hwq_ring
+	signoff run signoff/hwq_ring.toml -j $(RING_SIGNOFF_JOBS) --out build/signoff/hwq_ring
 
 ring-clean:
 	rm -rf $(RING_BUILD)/orfs $(RING_BUILD)/synth $(RING_BUILD)/logs $(RING_BUILD)/reports $(RING_BUILD)/*.odb $(RING_BUILD)/*.hash \
