@@ -36,7 +36,7 @@ STOP_VIEWS := $(STOP_BUILD)/views/hwq_stop.lef $(STOP_BUILD)/views/hwq_stop.v \
 STOP_TOP_ODB = $(or $(RING_PLACE_ODB),build/ring/place.odb)
 
 .PHONY: stop-synth stop-floorplan stop-taps stop-pdn stop-scan stop-global stop-repair stop-place
-.PHONY: stop-cts stop-route stop-eco stop-final stop-views stop-signoff
+.PHONY: stop-cts stop-route stop-eco stop-route-eco stop-final stop-views stop-signoff
 .PHONY: stop-ci stop-check stop-early stop-clean stop-inputs-changed
 
 stop-synth: $(STOP_BUILD)/1_synth.v
@@ -50,6 +50,7 @@ stop-place: $(STOP_BUILD)/3_3_place.odb
 stop-cts: $(STOP_BUILD)/4_2_cts_repair.odb
 stop-route: $(STOP_BUILD)/5_2_route.odb
 stop-eco: $(STOP_BUILD)/5_3_eco.odb
+stop-route-eco: $(STOP_BUILD)/5_4_route_eco.odb
 stop-final: $(STOP_FINAL_ODB) $(STOP_FINAL_GDS)
 stop-views: $(STOP_BUILD)/stamps/views.done $(STOP_BUILD)/stamps/sdc_views.done
 
@@ -85,7 +86,9 @@ $(eval $(call stop_stamp,global_route,$(STOP_BUILD)/4_2_cts_repair.odb flow/stop
   $(STOP_TIMING) $(STOP_CORNERS)))
 $(eval $(call stop_stamp,detail_route,$(STOP_BUILD)/5_1_grt.odb flow/stop/detail_route.tcl $(STOP_SETUP)))
 $(eval $(call stop_stamp,eco,$(STOP_BUILD)/5_2_route.odb flow/stop/eco.tcl $(STOP_TIMING) $(STOP_CORNERS)))
-$(eval $(call stop_stamp,final,$(STOP_BUILD)/5_3_eco.odb flow/stop/final.tcl flow/common/report.tcl \
+$(eval $(call stop_stamp,route_eco,$(STOP_BUILD)/5_3_eco.odb flow/stop/route_eco_extract.tcl flow/stop/route_eco.tcl \
+  $(STOP_TIMING) $(STOP_CORNERS)))
+$(eval $(call stop_stamp,final,$(STOP_BUILD)/5_4_route_eco.odb flow/stop/final.tcl flow/common/report.tcl \
   $(STOP_TIMING) $(STOP_CORNERS)))
 $(eval $(call stop_stamp,gds,$(STOP_BUILD)/6_final.def))
 $(eval $(call stop_stamp,views,$(STOP_FINAL_ODB) flow/stop/views.tcl $(STOP_TIMING) $(STOP_CORNERS),$(STOP_VIEW_CORNERS)))
@@ -151,6 +154,13 @@ $(STOP_BUILD)/5_2_route.odb: $(STOP_BUILD)/stamps/detail_route
 # stage reads its result
 $(STOP_BUILD)/5_3_eco.odb: $(STOP_BUILD)/stamps/eco
 	$(call stop_run,eco,flow/stop/eco.tcl)
+
+# Second repair on the first ECO's routed wires, extracted in a session of
+# their own; only the changed nets are routed again
+$(STOP_BUILD)/5_4_route_eco.odb: $(STOP_BUILD)/stamps/route_eco
+	$(call stop_run,route_eco_extract,flow/stop/route_eco_extract.tcl)
+	$(call stop_run,route_eco,flow/stop/route_eco.tcl)
+	@rm -f $(STOP_BUILD)/5_4_route_eco.spef
 
 $(STOP_FINAL_ODB): $(STOP_BUILD)/stamps/final
 	$(call stop_run,final,flow/stop/final.tcl)

@@ -1,4 +1,4 @@
-# Antenna check on the database after the ECO, fill, final database, DEF and netlist, and timing with
+# Antenna check on the database after the ECOs, fill, final database, DEF and netlist, and timing with
 # extracted parasitics at the slow and fast corners
 
 set stop_corners {slow fast}
@@ -7,7 +7,7 @@ source flow/common/constraints.tcl
 source flow/common/report.tcl
 
 set build $::env(STOP_BUILD)
-read_db $build/5_3_eco.odb
+read_db $build/5_4_route_eco.odb
 
 # The kit's technology LEF carries no antenna rules, so this normally finds
 # nothing. Should it find a net, the router's jumpers mend it.

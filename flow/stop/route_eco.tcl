@@ -1,0 +1,125 @@
+# Second ECO on the routed stop: setup, hold and slew repaired on the wires that the first ECO's reroute laid,
+# extracted in a session of their own (flow/stop/route_eco_extract.tcl), then every signal net routed again.
+#
+# The first ECO repairs on its own extraction, which no longer holds where it changes the netlist: the client
+# inputs' nets that lost their hold buffers kept only the first extracted segment, so their repair saw them
+# short. After its reroute the read request missed setup by 13.1 ps at request_select[13] with 94 ps of hold in
+# hand, and two scan inputs missed hold by 10.3 ps.
+
+set stop_corners {slow fast}
+source flow/stop/corners.tcl
+source flow/common/constraints.tcl
+
+set build $::env(STOP_BUILD)
+read_db $build/5_3_eco.odb
+set block [ord::get_db_block]
+
+# Renamed as in the extraction session, so that the SPEF's names match
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "stop route eco: $renamed nets renamed"
+
+set spef $build/5_4_route_eco.spef
+if {![file exists $spef]} {
+  error "stop route eco: no extracted parasitics $spef"
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+source flow/stop/timing.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+puts [format "stop route eco: extracted, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# Client input windows, as in the first ECO (flow/stop/eco.tcl)
+set client_inputs [get_ports {client_wr_valid client_wr_queue* client_wr_data* client_rd_valid client_rd_queue* \
+  client_rsp_ready}]
+set client_windows [dict create \
+  [get_ports {client_wr_valid client_wr_queue* client_wr_data* client_rsp_ready}] {110 90} \
+  [get_ports {client_rd_valid client_rd_queue*}] {60 60}]
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+dict for {ports window} $client_windows {
+  set_input_delay {*}$outside -max [expr {400 + [lindex $window 0]}] $ports
+}
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -from $client_inputs -format end -group_path_count 5
+}
+
+# Slew, with scan_mode free as in the first ECO
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_mode]
+
+# Setup; the margin covers the reroute of the changed nets. Sizing only: the moves that buffer or unbuffer a net
+# build it from its global route, and on this database one stops at the first of them ("Failed to build tree
+# from global routes for pin hold9052/Y ... found route to 1 pins, expected 8", RSZ-0074), also after a new
+# global route.
+repair_timing -setup -repair_tns 100 -setup_margin 10 -sequence "sizeup,swap,vt_swap"
+
+# Hold with bist_mode free and cut, the client inputs inside their windows; the margin covers the reroute
+unset_case_analysis [get_ports bist_mode]
+set_false_path -from [get_ports bist_mode]
+dict for {ports window} $client_windows {
+  set_input_delay {*}$outside -min [expr {-[lindex $window 1]}] $ports
+}
+repair_timing -hold -hold_margin 10
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -from $client_inputs -format end -group_path_count 5
+  report_checks -path_delay min -scenes $corner -from $client_inputs -format end -group_path_count 5
+}
+set_input_delay {*}$outside -min 0 $client_inputs
+set_input_delay {*}$outside -max 400 $client_inputs
+unset_path_exceptions -from [get_ports bist_mode]
+set_case_analysis 0 [get_ports bist_mode]
+puts [format "stop route eco: after repair, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Only resized cells move while legalizing
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $name
+  }
+}
+puts "stop route eco: [llength $changed] cells new or resized"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+# The resized cells leave a few global-route cells over capacity (GRT-0116 without the flag), which the
+# detailed router resolves
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_4_route_eco_congestion.rpt
+
+# Every signal wire is routed again along the updated guides, as in the first ECO. A reroute of the changed
+# cells' nets alone stopped at the start: a resized flop's scan enable had no access point among the kept
+# wires ("Pin u_queue_table.g_queue[0].handle_q[4]/SE does not have access point", DRT-1231).
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "stop route eco: $rerouted nets to route again"
+detailed_route -output_drc $build/reports/5_4_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $build/5_4_route_eco.odb
+report_design_area
