@@ -20,36 +20,8 @@ file mkdir $reports
 
 # The router's remaining violations, from its report beside the database. Every non-supply net named in one
 # loses its wires below.
-set drc_report $::env(RING_ROUTE_DRC)
-if {![file exists $drc_report]} {
-  error "ring route eco: no router report $drc_report"
-}
-set channel [open $drc_report]
-set violations 0
-set unowned 0
-set ripped {}
-while {[gets $channel line] >= 0} {
-  if {[string match "violation type:*" $line]} {
-    incr violations
-  } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    set owned 0
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
-        set owned 1
-        if {$name ni $ripped} {
-          lappend ripped $name
-        }
-      }
-    }
-    if {!$owned} {
-      incr unowned
-    }
-  } elseif {![regexp {^\s*(bbox = .*|)$} $line]} {
-    close $channel
-    error "ring route eco: unparsed line in $drc_report: $line"
-  }
-}
-close $channel
+source [file join [file dirname [info script]] drc_report.tcl]
+lassign [router_violations $::env(RING_ROUTE_DRC)] violations unowned ripped
 puts "ring route eco: $violations router violations, [llength $ripped] signal nets named in them"
 if {$unowned} {
   puts "ring route eco: WARNING $unowned violations name no signal net; the router meets them where they stand"
@@ -199,6 +171,7 @@ foreach net $ripped_nets {
 set_routing_layers -signal M2-M7 -clock M4-M7
 if {[llength $ripped_nets] == 0} {
   puts "ring route eco: nothing to route again"
+  close [open $reports/route_eco_drc.rpt w]
 } else {
   detailed_route -output_drc $reports/route_eco_drc.rpt -droute_end_iter 30 -verbose 1
 }
