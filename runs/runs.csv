@@ -74,3 +74,11 @@ ring_eco_trial_rename,hwq_ring,route ECO trial (scratch),,,,,420,,"eighth pass's
 ring_eco_trial_extract,hwq_ring,route ECO trial (scratch),,,,,572216,,"as the rename trial, with extraction in the same session: 98,930 at 20% and 572,216 at 40% of the first iteration, stopped; the extraction disturbs a later router run in its session"
 ring_pass8_eco_repair,hwq_ring,route ECO with repair (extraction in its own session),-95.8,,0.0,,0,,"98 slew buffers, 236 resized, 268 hold buffers (592 cells), 1,181 nets rerouted: 9,446, 1,661, 1,424, 511, 241, 84, 69, 69, 8, 7, 6, 6, 0 in 13 iterations, 39.9 min at 12 threads; figures after repair on the extracted wires"
 ring_pass8_signoff_repair,hwq_ring,sign-off,-97.9,,0.1,,0,3412.4,"SIGNOFF OPEN, 24 passed; open: parasitics, slack (setup only: client ports and the station), clocks, electrical (5 slew pins), levels; hold passes everywhere; recorded"
+clean_make_signoff_1c70cb6,hwq_stop,make signoff from a clean clone (stopped),,,,,,,"stop synthesis to detailed route in 48 min at 8 threads: 1_synth.v, 3_3_place.odb, 4_2_cts_repair.odb and 5_2_route.odb byte for byte those of the landed build; stopped at the ECO for the next commit"
+stop_eco5_trials,hwq_stop,first ECO repair before the reroute (scratch),27.7,,6.1,,,,"430 client hold buffers removed; windows 120/100, 110/90, 110/90 and 75/60, 110/90 and 60/60, 110/90 and 40/60: hold left 73.8, 64.9, 24.4, 22.2 and 43.1 ps short of the windows (runs/stop_eco5.rst)"
+stop_eco5_first,hwq_stop,first ECO with client windows and reroute,-13.1,,-10.3,,0,4392.8,"22 iterations to 0; sign-off SIGNOFF OPEN, 26 passed: setup -13.1 ps (client_rd_queue into request_select[13]), hold -10.3 ps at two scan inputs, 1 slew pin 361.9 ps; client setup +54.2 (rsp_ready) to +108.3 ps, hold +93.9 ps or more"
+stop_route_eco_trials,hwq_stop,second ECO (scratch),16.1,,7.6,,,,"RSZ-0074 in the setup repair's buffering (twice, once after a new global route), GRT-0116 at the incremental global route, DRT-1231 in a reroute of the changed nets alone; sizing-only repair: windows -72.9 to +10.0 ps, 762 cells resized"
+stop_route_eco,hwq_stop,second ECO and full reroute,18.6,,8.2,,0,4418.5,"30 iterations to 0 (29,581 nets); sign-off slack passes in every mode, 1 slew pin 355.6 ps; client setup +64.7 (rd_queue) to +130.4 ps, hold +78.5 ps or more; SRAM inputs 76.5 ps alone; power 27.0 mW"
+ring_route_eco_rstn_trial,hwq_ring,route ECO with the rst_n repair (scratch),-95.8,,0.0,,2,,"eighth pass's routed database: rst_n at stop 0's pin 984.0 to 897.4 ps (680 ps bound met by 12.8 ps); 595 cells changed, 1,186 nets rerouted, 30 iterations ending at 2 (M3 spacing to VSS at x = 1,113.3 um)"
+ring_route_fix_trial,hwq_ring,route fix (scratch),,,,,0,,"the trial's database and report: 1 net ripped up, 238, 240, 233, 21, 14, 14, 0 in 7 iterations at 6 threads"
+stop_route_eco_signoff,hwq_stop,sign-off,18.6,,8.2,,0,4418.5,"SIGNOFF OPEN, 26 passed; open: electrical (1 slew pin, 355.6 ps); slack passes in every mode after the pending row was removed; recorded"

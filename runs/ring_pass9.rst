@@ -1,0 +1,83 @@
+Ninth pass: make signoff from a clean checkout
+===============================================
+
+``make signoff`` was started in a fresh clone of the repository, with an
+empty ``build/`` folder, at 8 threads for the stop and the top's own
+settings. The run is the first of the whole chain from one command. It
+also carries the stop's client windows and second ECO (runs/stop_eco5.rst)
+and three changes to the top's late stages.
+
+Reproduction
+------------
+
+The first start, at commit 1c70cb6, built the stop from synthesis to its
+detailed route in 48 minutes. Every database of those stages came out byte
+for byte as in the build that the stop's third ECO had used:
+
+==========================  ==================
+File                        sha256 (first 16)
+==========================  ==================
+1_synth.v                   919dade944efca10
+3_3_place.odb               24c684575410f924
+4_2_cts_repair.odb          6c3008e2e713d283
+5_2_route.odb               07dccac78dff1067
+==========================  ==================
+
+That start was stopped when its first ECO began, so that the ECO could run
+with the client windows. Since every stage runs again only when the content
+of its inputs changes, the later starts kept these databases.
+
+Starts and commits
+------------------
+
+========  ==========================================================
+Commit    What ran
+========  ==========================================================
+1c70cb6   stop synthesis to detailed route, then stopped
+595d4e6   stop's first ECO with the client windows, final stage,
+          views and sign-off (SIGNOFF OPEN, 26 passed, setup -13.1 ps),
+          top placement and clock tree; stopped for the second ECO
+a34f1dd   stop's second ECO, final stage and views
+5e3696b   the top (the checkout moved before the top's make read its
+          rules; the commit changed only the top's late stages)
+bea6fe4   the stop's sign-off with ``--record`` after its pending row
+          went (SIGNOFF OPEN, 26 passed, open only on electrical)
+========  ==========================================================
+
+The stop's sign-off inside ``make signoff`` ended in SIGNOFF FAIL, and only
+because its pending slack row no longer had a miss under it
+(``nothing fails under the pending row hwq_stop:slack: remove the row``).
+The make recipe now carries on past such a failure and reports it at the
+end.
+
+Top changes in this pass
+------------------------
+
+- The route ECO repairs ``rst_n`` into the stops to 680 ps. The stop's
+  Liberty view folds about 300 ps of its synchronizer's clock latency into
+  the pin's setup arc (-230 ps at the slow corner), which
+  ``-ignore_clock_latency`` does not undo. The eighth pass read +246.2 ps at
+  the top and -55.8 ps flat. A trial on the eighth pass's routed database
+  brought stop 0's pin from 984.0 to 897.4 ps.
+- That trial's reroute ended its 30 iterations at 2 violations (M3 spacing
+  to VSS at x = 1,113.3 um, among the NoC input hold buffers). A route fix
+  stage (flow/ring/route_fix.tcl) now reroutes the nets that the route
+  ECO's report names, in a session of its own. On the trial it ripped up
+  one net and ended clean: 238, 240, 233, 21, 14, 14, 0 in 7 iterations.
+- The router report's parser is shared by both stages
+  (flow/ring/drc_report.tcl) and still fails on an unparsed line.
+
+Top progress
+------------
+
+The top's stages so far, on the stop after its second ECO:
+
+===========  ========  =============================================
+Stage        Time      Figures
+===========  ========  =============================================
+placement    148 s     setup -7.5 ps (ideal clocks)
+clock tree   1,512 s
+tree repair  198 s     setup -93.4 ps (TNS -2,148.5 ps), hold +1.8 ps;
+                       worst at ``u_cfg_bus.req_wdata`` and the NoC
+                       inputs, no client port among the ten worst
+===========  ========  =============================================

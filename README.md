@@ -11,21 +11,21 @@ the register port. The target is ASAP7 at 1.0 GHz at the slow corner (SS,
 ![The routed top of the eighth pass: eight stops in a row, the south strip, the east block and the M9 straps](runs/hwq_ring.png)
 
 **Status: not signed off.** Both levels are built from synthesis to GDS by
-`make` (the stop with its chained ECO, the top on the stop's views), and the
-RTL is frozen. The stop's full `signoff` run after its third ECO ends in
-SIGNOFF OPEN: 25 checks pass, setup passes in every mode, and hold (-9.82 ps
-at two scan inputs) and slew (one pin) stand in `signoff/pending`
-(runs/stop_eco3.rst). The top's eighth pass, built by the committed flow,
-repairs the MBIST paths with the functional ones and ends with a post-route
-ECO stage that repairs slew, setup and hold on the extracted wires and
-routes the changed nets again. Its full `signoff` run ends in SIGNOFF OPEN
-with 24 checks passing and none failing: routing, DRC and LVS are clean,
-hold passes in every mode and corner, port register skew passes (8.2 ps
-against 50 ps), and the MBIST controller's path (-507.9 ps in the sixth
-pass) passes. Open: setup misses by 97.9 ps at the client ports into the
-stops and by 93.5 ps into the gateway station, 5 pins over the slew limit,
-one clock pin at 65.5 ps, the parasitics `tool:` row and the stop's own
-open items (runs/ring_pass8.rst).
+`make` (the stop with two chained ECOs, the top on the stop's views), and the
+RTL is frozen. The stop's full `signoff` run after its second ECO passes
+slack in every mode (setup +18.6 ps, hold +8.2 ps) and keeps one slew pin
+(355.6 ps) in `signoff/pending` (runs/stop_eco5.rst). That stop closes its
+client inputs with 65 to 130 ps of setup, where the top takes about 105 ps.
+The top's landed figures are from its eighth pass, built by the committed
+flow on the stop after its third ECO: its full `signoff` run ended in
+SIGNOFF OPEN with 24 checks passing and none failing. Routing, DRC and LVS
+are clean, hold passes in every mode and corner, and port register skew
+passes (8.2 ps against 50 ps). Open there: setup misses by 97.9 ps at the
+client ports into the stops and by 93.5 ps into the gateway station, 5
+pins over the slew limit, one clock pin at 65.5 ps, the parasitics `tool:`
+row and the stop's own open items (runs/ring_pass8.rst). The ninth pass,
+on the new stop, is being built by `make signoff` from a clean checkout
+(runs/ring_pass9.rst).
 
 ## Targets and results
 
@@ -37,21 +37,21 @@ open items (runs/ring_pass8.rst).
 | MBIST, all 64 macros in parallel | under 4,000 cycles | 1,286 | bench `test=mbist`; gate level on the eighth pass's top with the stop after its third ECO, `scripts/gate_mbist.sh` |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants, stop and top | 26 of 30, 14 of 20 | stop 28 and 20, top 29 and 20 | `signoff --only mutants`; survivors in Open items |
-| Stop cells (plan about 22,000) | size check 1.5 x 44,000 | 22,226 synthesized, 29,579 routed | runs/sizing.rst, runs/stop_eco3.rst |
+| Stop cells (plan about 22,000) | size check 1.5 x 44,000 | 22,226 synthesized, 29,579 routed after the third ECO | runs/sizing.rst, runs/stop_eco3.rst |
 | Top flops (four chains of 700) | at most 2,800 | 2,790 | top synthesis, runs/ring_stop_view.rst |
 | Scan chains | at most 700 flops | stop 8 x 601, top 698, 698, 698, 696 | runs/stop_q28_place.rst, top placement log |
-| Stop utilization | 53% | 59.9% routed | runs/stop_eco3.rst |
+| Stop utilization | 53% | 61% routed after the second ECO | runs/stop_eco5.rst |
 | Fabric aspect and channels | about 11:1, at most 12 um | 10.95:1, 4.05 um | runs/ring_place.rst |
-| Stop setup, slow corner, extracted | no negative slack | +6.3 ps, every mode | runs/stop_eco3.rst, stop `signoff` |
-| Stop hold, fast corner, extracted | no negative slack | -9.82 ps at two scan inputs (pending) | runs/stop_eco3.rst, stop `signoff` |
-| Stop slew | 320 ps | 1 pin over, 374.7 ps (pending) | runs/stop_eco3.rst, stop `signoff` |
-| Stop clock-pin slew, port register skew | 60 ps, 50 ps | 43.7 ps, 33.5 ps | stop `signoff` |
-| Stop static IR drop | 0.75% | 0.42% | stop `signoff`, runs/stop_ir.rst |
+| Stop setup, slow corner, extracted | no negative slack | +18.6 ps, every mode; client inputs +64.7 ps (read queue) to +130.4 ps | runs/stop_eco5.rst, stop `signoff` |
+| Stop hold, fast corner, extracted | no negative slack | +8.2 ps, every mode; client inputs +78.5 ps or more | runs/stop_eco5.rst, stop `signoff` |
+| Stop slew | 320 ps | 1 pin over, 355.6 ps (pending) | runs/stop_eco5.rst, stop `signoff` |
+| Stop clock-pin slew, port register skew | 60 ps, 50 ps | 41.5 ps, 33.9 ps | stop `signoff`, runs/stop_eco5.rst |
+| Stop static IR drop | 0.75% | VDD 0.31%, VSS 0.37% | stop `signoff`, runs/stop_eco5.rst |
 | Stop DRC, LVS, routing, equivalence, gate-level bench | clean, pass | clean, pass | stop `signoff` |
 | SLVT share | at most 35% of cells | stop 11.4%, top 17.1%, all 11.9% (eighth pass with the stop after its third ECO) | `scripts/check_targets.tcl` |
 | Top setup and hold, extracted, with the stops' views | no negative slack | eighth pass: setup -97.9 ps at the slow corner in func and mbist (the client ports into the stops, 96 endpoints; -93.5 ps into the gateway station); the MBIST controller's path passes (sixth pass -507.9 ps); hold passes in every mode and corner (pending) | top `signoff`, runs/ring_pass8.rst |
 | Flat timing, every mode, slow and fast | no negative slack | eighth pass: setup -95.1 ps (func and mbist, `client_wr_valid[1]` into stop 1, 314 endpoints) and -55.8 ps (`rst_n` to stop 0's reset synchronizer, every mode) at the slow corner; hold -26.3 ps at the fast corner (`client_rsp_ready[6]` into stop 6, 638 endpoints), -14.2 ps in shift, -6.3 ps at the slow corner (pending) | `scripts/flat_timing.tcl`, runs/ring_pass8.rst |
-| Functional SRAM setup slack, 64 macros | at least 50 ps | func: 69.5 ps flat (eighth pass, all 64 macros), 63.7 ps stop alone; mbist 189.7 ps flat | `scripts/sram_slack.tcl`, runs/ring_pass8.rst |
+| Functional SRAM setup slack, 64 macros | at least 50 ps | func: 69.5 ps flat (eighth pass on the stop after its third ECO, all 64 macros); stop alone after its second ECO 76.5 ps; mbist 189.7 ps flat | `scripts/sram_slack.tcl`, runs/ring_pass8.rst, runs/stop_eco5.rst |
 | Top routing, DRC, LVS | clean | eighth pass: clean after the route ECO (the detailed route left 2 violations by the M5-to-M8 via stacks at x = 1,113 um; the ECO rerouted them with 1,181 changed nets); DRC on the 249 of 1,243 windows drawn | top `signoff`, runs/ring_pass8.rst |
 | Top static IR drop, and summed with the stop's | 2.25%, 3% summed | VDD 1.74%, VSS 1.88%; summed VDD 2.05%, VSS 2.30% (eighth pass) | top `signoff`, `scripts/check_targets.tcl`, runs/ring_pass8.rst |
 | Top port register skew, clock-pin slew | 50 ps, 60 ps | 8.2 ps (slow), 5.2 ps (typical), 6.2 ps (fast); 1 clock pin at 65.5 ps at the typical corner (pending) | top `signoff`, runs/ring_pass8.rst |
@@ -59,7 +59,8 @@ open items (runs/ring_pass8.rst).
 | Scan shift on the final netlists | every chain | 68 top chains and 8 stop chains pass (eighth pass, the stop after its third ECO) | `scripts/scan_shift.sh`, runs/ring_pass8.rst |
 
 The stop's figures are from its full `signoff` run on the final database
-after its third ECO (runs/stop_eco3.rst). The top's sign-off figures are from
+after its second ECO, in the clean-checkout run of `make signoff`
+(runs/stop_eco5.rst), except where a row names the third ECO. The top's sign-off figures are from
 its full `signoff` run on the final database of its eighth pass, built by the
 committed flow on those stop views and recorded in runs/signoff.csv
 (runs/ring_pass8.rst). Rows that name the fifth, third or second pass give
@@ -85,7 +86,9 @@ failed`. A clean checkout of commit 1a38091 with an empty HOME passed all
 five in 627 s on this machine.
 
 Other targets: `make signoff` (both levels to GDS and their views, `signoff`
-at each and the project's own checks, hours, outside CI), `make stop-final
+at each and the project's own checks, hours, outside CI; the stop's sign-off
+runs beside the top's build, and every part runs even when an earlier one
+fails), `make stop-final
 stop-views` and `make ring-final ring-views` (each level to GDS and its
 hand-off views: LEF, Liberty per corner, netlist, SPEF per corner, SDC per
 mode), `make model` (Murphi protocol models, outside CI, installs Debian's
@@ -93,12 +96,18 @@ mode), `make model` (Murphi protocol models, outside CI, installs Debian's
 
 Each stage saves a database and runs again only when the content of its
 inputs changes. Stages run at fixed thread counts (the stop 8, the top 4, the
-top's detailed route and its route ECO 12), so a rerun repeats a result. The
-top's route ECO extracts the routed database in a session of its own
-(flow/ring/route_eco_extract.tcl), then repairs slew, setup and hold on
-those wires, takes the wires of the changed nets and of the nets that the
-detailed route's report names, and routes them again on the routed
-database (flow/ring/route_eco.tcl); the final stage reads its result.
+top's detailed route and its route ECOs 12), so a rerun repeats a result: a
+clean checkout rebuilt the stop's synthesis, placement, tree and detailed
+route byte for byte (runs/ring_pass9.rst). Both levels repair once more on
+their routed wires, extracted in a session of their own, since extraction
+breaks a later router run in its session. The stop's second ECO
+(flow/stop/route_eco.tcl) repairs and routes every signal net again. The
+top's route ECO (flow/ring/route_eco.tcl) repairs slew, setup and hold,
+takes the wires of the changed nets and of the nets that the detailed
+route's report names, and routes them again on the routed database. A
+route fix stage (flow/ring/route_fix.tcl) then reroutes the nets named in
+the route ECO's own remaining violations, and the final stage reads its
+result.
 
 ## RTL freeze
 
@@ -133,27 +142,30 @@ and, for the protocol models, rumur.
 Every miss below also stands in `signoff/pending` with its figure, and the
 run records in `runs/` give the diagnosis.
 
-- Top functional setup at the slow corner: -93.5 ps from
-  `u_gateway.in_queue[1]` into the gateway station's `ring_out_flit[133]`,
-  through `wire19953`, a `BUFx2_ASAP7_75t_L` that the route ECO's slew
-  repair put on 39 fF (197 ps of slew); its load `wire13374` is the worst
-  of the 5 slew pins (358.3 ps).
-- Client ports into the stops: -97.9 ps (`client_rsp_ready[1]`) at the slow
-  corner with the stops' views, -95.1 ps flat, and hold -26.3 ps flat at
-  the fast corner. The stop closes these paths with 6.3 ps at its own
-  level, and its `client_rsp_ready` enters a clock gate enable whose clock
-  runs 164 ps ahead of the stop's reference register. At the top the 5%
+- Top functional setup at the slow corner (eighth pass): -93.5 ps from
+  `u_gateway.in_queue[1]` into the gateway station's `ring_out_flit[133]`.
+  The route ECO's slew repair put `wire19953`, a `BUFx2_ASAP7_75t_L`, on
+  39 fF, but the path already missed by 90.6 ps on the detailed route: the
+  station's output registers sit about 340 ps of buffered wire from the
+  logic that feeds them. Its load `wire13374` is the worst of the 5 slew
+  pins (358.3 ps).
+- Client ports into the stops (eighth pass): -97.9 ps
+  (`client_rsp_ready[1]`) at the slow corner with the stops' views, -95.1
+  ps flat, and hold -26.3 ps flat at the fast corner. At the top the 5%
   derate on both sides of about 1.2 ns of latency, with no common-path
-  credit against the reference register, takes about 120 ps of the window,
-  so no shift of the top's clock mends both checks: the window has to come
-  from the stop (its gates' clocks nearer the register mean, or margin in
-  its own port budget, a stop rebuild) or from less latency in the top's
-  trunk (490 ps from the `clk` pin to the middle of the strip).
-- `rst_n` to stop 0's reset synchronizer: -55.8 ps flat in every mode
-  against the top's `set_max_delay` of 1,000 ps without clock latency
-  (six repeaters over about 1,000 um); the top's own run with the stop's
-  view passes it (+246.2 ps), since the view counts the stop's clock
-  latency at the pin.
+  credit against the reference register, takes about 105 ps of the setup
+  window. The stop after its second ECO keeps 114 to 130 ps at the write
+  channel and `client_rsp_ready`, and 65 to 68 ps at the read request,
+  whose decode cannot also keep a wider hold window (runs/stop_eco5.rst).
+  The top has not yet been timed on that stop, so the read request is
+  expected to stay about 30 ps short.
+- `rst_n` to stop 0's reset synchronizer (eighth pass): -55.8 ps flat in
+  every mode against the top's `set_max_delay` of 1,000 ps without clock
+  latency. The top's own run with the stop's view passes it (+246.2 ps),
+  since the view folds the synchronizer's clock latency into the pin's
+  arc. The route ECO now repairs these paths to 680 ps; a trial on the
+  eighth pass brought stop 0's pin from 984.0 to 897.4 ps, not yet timed
+  flat.
 - Top clock: port register skew passes (8.2 ps); one clock pin at 65.5 ps
   against 60 ps at the typical corner, and the project's port-clock check
   reads stop 1's client port registers 55.5 ps (slow) and 50.0 ps (fast)
@@ -167,15 +179,11 @@ run records in `runs/` give the diagnosis.
   netlists, it misses by 6.3 ps at the slow corner (stop 6's
   `cfg_rsp_valid` into the configuration bus) and by 14.2 ps in shift at
   the fast corner, besides the client ports.
-- Stop: hold -9.82 ps at two scan inputs at the fast corner after the third
-  ECO's reroute, and one pin at 374.7 ps against 320 ps of slew
-  (runs/stop_eco3.rst). Two attempts at these three nets failed
-  (runs/stop_eco4.rst): a separate fix session's router took the kept
-  wires for obstacles, and a second route inside the ECO's session routed
-  every net again and stopped on a net renamed between the two routes.
-  Next: name the `scan_mode` tree's nets apart from their buffers when
-  they are made, and give the hold repair a margin for the reroute (the
-  largest change seen is 28 ps).
+- Stop: one pin at 355.6 ps against 320 ps of slew
+  (`u_station.ring_out_flit[27]`), which the second ECO's slew repair
+  counts and leaves as it is (runs/stop_eco5.rst). The second ECO repairs
+  setup by sizing only, since the resizer's buffering stopped on this
+  database (RSZ-0074).
 - The client ports are left out of the top's hold repair, since they lie
   on the stops' pins.
 - 2,184 client ports without a buffer (the plan abuts them on the stop
@@ -196,3 +204,10 @@ run records in `runs/` give the diagnosis.
   2,050 rejected writes.
 - The top's placement and tree stages still name buffers and their nets
   alike; the final stage renames the nets (637 in the eighth pass).
+- Repeated code: the loop that renames nets named like instances stands in
+  five scripts of both levels, and the client windows stand in both stop
+  ECOs. They should become shared procedures once a rerun can confirm
+  identical databases.
+- The NoC input hold buffers crowd the rows under the M5-to-M8 via stacks
+  at x = 1,113 um. Every top route since the sixth pass has left its last
+  violations there, which the route ECO and the route fix stage clear.
