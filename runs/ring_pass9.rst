@@ -80,4 +80,9 @@ clock tree   1,512 s
 tree repair  198 s     setup -93.4 ps (TNS -2,148.5 ps), hold +1.8 ps;
                        worst at ``u_cfg_bus.req_wdata`` and the NoC
                        inputs, no client port among the ten worst
+global       333 s     setup -69.6 ps (TNS -1,630.7 ps), hold -13.0 ps;
+route                  worst from stop 0's ``cfg_rsp_valid`` into
+                       ``u_cfg_bus.req_wdata`` (about 1,000 um), no
+                       client port among the ten worst (eighth pass
+                       -68.7 ps, TNS -1,718.7 ps, hold -15.7 ps)
 ===========  ========  =============================================

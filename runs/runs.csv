@@ -82,3 +82,4 @@ stop_route_eco,hwq_stop,second ECO and full reroute,18.6,,8.2,,0,4418.5,"30 iter
 ring_route_eco_rstn_trial,hwq_ring,route ECO with the rst_n repair (scratch),-95.8,,0.0,,2,,"eighth pass's routed database: rst_n at stop 0's pin 984.0 to 897.4 ps (680 ps bound met by 12.8 ps); 595 cells changed, 1,186 nets rerouted, 30 iterations ending at 2 (M3 spacing to VSS at x = 1,113.3 um)"
 ring_route_fix_trial,hwq_ring,route fix (scratch),,,,,0,,"the trial's database and report: 1 net ripped up, 238, 240, 233, 21, 14, 14, 0 in 7 iterations at 6 threads"
 stop_route_eco_signoff,hwq_stop,sign-off,18.6,,8.2,,0,4418.5,"SIGNOFF OPEN, 26 passed; open: electrical (1 slew pin, 355.6 ps); slack passes in every mode after the pending row was removed; recorded"
+stop_flat_whatif,both,flat timing what-if (scratch),-94.7,,-30.7,,,,"func, the eighth pass top with the second-ECO stop inside: into the stops setup -52.4 ps (client_rd_valid[1] at stop 1; eighth pass -95.1 ps), hold -30.7 ps (client_rsp_ready[6] at stop 6, 127 endpoints; eighth pass -26.3 ps, 638)"

@@ -142,3 +142,31 @@ From the losses of the eighth pass, the top should now read about +10 ps at
 ``client_rsp_ready``, +18 ps at ``client_wr_valid``, -29 ps at
 ``client_rd_valid`` and -34 ps at ``client_rd_queue``. This is an estimate:
 the top has not yet been built on this stop.
+
+Flat timing with the eighth pass's top
+--------------------------------------
+
+The stop's pins and abstract did not change, so ``scripts/flat_timing.tcl``
+was run in func on the eighth pass's top netlist and SPEF with the new
+stop's netlist and SPEF inside. This is a what-if only: the top was not
+rebuilt around this stop.
+
+==================================  ==================  ==================
+Flat, func                          Eighth pass         With the new stop
+==================================  ==================  ==================
+setup into the stops, SS            -95.1 ps (stop 1)   -52.4 ps (stop 1)
+worst client path, SS               client_wr_valid[1]  client_rd_valid[1]
+                                                        into client_rd_ready
+hold into the stops, FF             -26.3 ps (stop 6)   -30.7 ps (stop 6)
+hold endpoints missing, FF          638                 127
+==================================  ==================  ==================
+
+The write channel and ``client_rsp_ready`` left the ten worst setup paths,
+and the read request now leads them. Flat timing takes about 120 ps of setup
+window at stop 1 and about 110 ps of hold window at stops 6 and 7, against
+its reference register in stop 0, more than the top's own sign-off takes
+against the gateway's. That difference is the spread of the top's stop
+taps (the project's port-clock check read stop 1's client registers 55.5 ps
+off the mean in the eighth pass), so the rest of this window has to come
+from the top's tree. The other flat misses are the top's own: -94.7 ps into
+the gateway station and -55.8 ps from ``rst_n`` to stop 0.

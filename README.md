@@ -82,8 +82,8 @@ The test command, run by CI on every landing:
 It runs the testbench and mutants through `signoff` at both levels, the stop's
 flow through global placement with its checks, the early sign-off runs of both
 levels and the four-state reset check, and ends with a line `N passed, N
-failed`. A clean checkout of commit 1a38091 with an empty HOME passed all
-five in 627 s on this machine.
+failed`. A clean checkout of commit 4717650 with an empty HOME passed all
+five in 784 s on this machine, beside a detailed route at 12 threads.
 
 Other targets: `make signoff` (both levels to GDS and their views, `signoff`
 at each and the project's own checks, hours, outside CI; the stop's sign-off
@@ -157,8 +157,12 @@ run records in `runs/` give the diagnosis.
   window. The stop after its second ECO keeps 114 to 130 ps at the write
   channel and `client_rsp_ready`, and 65 to 68 ps at the read request,
   whose decode cannot also keep a wider hold window (runs/stop_eco5.rst).
-  The top has not yet been timed on that stop, so the read request is
-  expected to stay about 30 ps short.
+  The top has not yet been built on that stop. Flat, with it inside the
+  eighth pass's top (a what-if), setup into the stops goes from -95.1 to
+  -52.4 ps (the read request at stop 1), while hold stays short by 30.7 ps
+  (stop 6, 127 endpoints against 638). Flat timing's reference register in
+  stop 0 takes more window than the top's own sign-off, through the spread
+  of the stop taps, so the rest has to come from the top's tree.
 - `rst_n` to stop 0's reset synchronizer (eighth pass): -55.8 ps flat in
   every mode against the top's `set_max_delay` of 1,000 ps without clock
   latency. The top's own run with the stop's view passes it (+246.2 ps),
