@@ -86,3 +86,12 @@ route                  worst from stop 0's ``cfg_rsp_valid`` into
                        client port among the ten worst (eighth pass
                        -68.7 ps, TNS -1,718.7 ps, hold -15.7 ps)
 ===========  ========  =============================================
+
+The detailed route (12 threads) was still running when the run was
+stopped. Its violations after each iteration: 13,084, 3,805, 3,218, 1,027,
+781, 690, 625, 555, 513, in about 62 minutes. The eighth pass's route had
+fallen faster over its first iterations and ended at 2 after 29. The route
+ECO, the route fix stage, the final stage, the top's sign-off and the project
+checks of this pass have not run. A restart of ``make signoff`` in the same
+folder keeps every stage through global route and starts again at the
+detailed route.

@@ -83,3 +83,5 @@ ring_route_eco_rstn_trial,hwq_ring,route ECO with the rst_n repair (scratch),-95
 ring_route_fix_trial,hwq_ring,route fix (scratch),,,,,0,,"the trial's database and report: 1 net ripped up, 238, 240, 233, 21, 14, 14, 0 in 7 iterations at 6 threads"
 stop_route_eco_signoff,hwq_stop,sign-off,18.6,,8.2,,0,4418.5,"SIGNOFF OPEN, 26 passed; open: electrical (1 slew pin, 355.6 ps); slack passes in every mode after the pending row was removed; recorded"
 stop_flat_whatif,both,flat timing what-if (scratch),-94.7,,-30.7,,,,"func, the eighth pass top with the second-ECO stop inside: into the stops setup -52.4 ps (client_rd_valid[1] at stop 1; eighth pass -95.1 ps), hold -30.7 ps (client_rsp_ready[6] at stop 6, 127 endpoints; eighth pass -26.3 ps, 638)"
+ring_pass9_grt,hwq_ring,global route and repair,-69.6,-1630.7,-13.0,0,,,"clean-checkout make signoff on the second-ECO stop: placement 148 s, tree 1,512 s, tree repair 198 s (-93.4 ps), global route 333 s; worst stop 0 cfg_rsp_valid into u_cfg_bus.req_wdata, no client port among the ten worst"
+ring_pass9_route,hwq_ring,detailed route (stopped),,,,,513,,"clean-checkout make signoff on the second-ECO stop, 12 threads: 13,084, 3,805, 3,218, 1,027, 781, 690, 625, 555, 513 after 9 iterations in about 62 min"
