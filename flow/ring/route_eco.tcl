@@ -66,7 +66,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The global router's settings of flow/ring/global_route.tcl
+# The global router's settings of flow/ring/global_route.tcl (its resistance-aware flags go with the
+# incremental route below, since each call sets them anew)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.15
@@ -148,7 +149,10 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/route_eco_congestion.rpt
+# The new and changed nets get the global route stage's resistance-aware layer assignment (a probe on the tenth
+# pass's global route database took this call through a slew repair of 53 buffers)
+global_route -end_incremental -resistance_aware -critical_nets_percentage 10 \
+  -congestion_report_file $reports/route_eco_congestion.rpt
 
 # The nets at the router's violations, and every signal net on a new or changed cell, lose their wires. The
 # incremental global route above gave the changed nets their guides; the others keep theirs.
