@@ -177,7 +177,63 @@ if {[llength $ripped_nets] == 0} {
   puts "ring route eco: nothing to route again"
   close [open $reports/route_eco_drc.rpt w]
 } else {
-  detailed_route -output_drc $reports/route_eco_drc.rpt -droute_end_iter 30 -verbose 1
+  # The router can stop with DRT-1231 on a pin left without an access point beside a new or moved cell, on a
+  # net that kept its wires: the ninth pass's first start of this stage stopped so in the router's third
+  # iteration (u_gateway.u_ingress.g_handle[7].size_q[0] D). Each such stop takes the wires of signal nets
+  # around that pin and the router starts again, up to eight times; any other error ends the stage.
+  set attempts 0
+  set stops_at [dict create]
+  while 1 {
+    # The error's message is only its code, so the router's log is read for the pin
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/route_eco_drc.rpt -droute_end_iter 30 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    incr attempts
+    if {$message ne "DRT-1231" || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+      error "ring route eco: router stopped: $message"
+    }
+    if {$attempts > 8} {
+      error "ring route eco: router stopped with DRT-1231 $attempts times, last at $inst_name/$pin_name"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "ring route eco: DRT-1231 names no instance $inst_name"
+    }
+    # The first stop at a cell takes its own nets' wires; a second one at the same cell takes those of every
+    # cell within 5 um of it too
+    dict incr stops_at $inst_name
+    set cells [list $inst]
+    if {[dict get $stops_at $inst_name] > 1} {
+      set box [$inst getBBox]
+      set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+      set x0 [expr {[$box xMin] - $reach}]
+      set x1 [expr {[$box xMax] + $reach}]
+      set y0 [expr {[$box yMin] - $reach}]
+      set y1 [expr {[$box yMax] + $reach}]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1 &&
+            ![[$other getMaster] isBlock]} {
+          lappend cells $other
+        }
+      }
+    }
+    set cleared 0
+    foreach cell $cells {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    puts "ring route eco: router stopped at $inst_name/$pin_name without an access point; $cleared nets of\
+      [llength $cells] cells lose their wires, and the router starts again (attempt [expr {$attempts + 1}])"
+  }
 }
 write_db $::env(RING_OUT)
 report_design_area
