@@ -87,11 +87,47 @@ route                  worst from stop 0's ``cfg_rsp_valid`` into
                        -68.7 ps, TNS -1,718.7 ps, hold -15.7 ps)
 ===========  ========  =============================================
 
-The detailed route (12 threads) was still running when the run was
-stopped. Its violations after each iteration: 13,084, 3,805, 3,218, 1,027,
-781, 690, 625, 555, 513, in about 62 minutes. The eighth pass's route had
-fallen faster over its first iterations and ended at 2 after 29. The route
-ECO, the route fix stage, the final stage, the top's sign-off and the project
-checks of this pass have not run. A restart of ``make signoff`` in the same
-folder keeps every stage through global route and starts again at the
-detailed route.
+The first start's detailed route (12 threads) was stopped after 9
+iterations at 513 violations. ``make signoff`` was started again in the
+same folder at commit 48b6696: every stage through global route was kept,
+and the stop's sign-off ran again beside the top (SIGNOFF OPEN, 27 passed,
+open only on electrical).
+
+Detailed route
+--------------
+
+The detailed route ran its 30 iterations in 9,014 s, beside the tenth
+pass's route for most of that time (runs/ring_pass10.rst). Its violations
+after each iteration, from the same start as before and identical over the
+first nine: 13,084, 3,805, 3,218, 1,027, 781, 690, 625, 555, 513, 470,
+347, 250, 160, 134, 100, 76, 41, 42, 30, 33, 17, 17, 8, 8, 7, 7, 7, 5, 5,
+5, 5. The 5 left are M3 spacing and short markers to VSS and VDD at
+x = 1,113.3 um, y = 8.6 to 9.7 um, the spot where the sixth and eighth
+passes left theirs.
+
+Route ECO
+---------
+
+The route ECO stage read the extracted wires at -123.8 ps of setup and
+-19.6 ps of hold, and its repair took them to -34.3 ps and -1.9 ps, with
+556 cells new or resized and 1,095 nets to route again. Its router then
+stopped in the third iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_gateway.u_ingress.g_handle\[7\].size_q\[0\]$_DFF_P_/D does not have access point
+   Error: route_eco.tcl, 177 DRT-1231
+
+and ``make signoff`` went on to the project checks, which failed for want
+of the top's final netlist (6 passed, 18 failed; the stop's sign-off ended
+with status 0).
+
+The stage now takes the wires of the stopped pin's cell and starts the
+router again, and on a second stop at the same cell the wires of every
+cell within 5 um. A run of that retry by hand on this database (the script
+of commit 455acbc without the 5 um step, which it did not reach) stopped at
+the same pin, took the 5 nets of the flip-flop, and its second start went
+through the third iteration (9,758, 3,478, 3,145, 2,231 violations). It was
+stopped there, in its fourth iteration, to leave the cores to the tenth
+pass, which carries the committed flow. The route fix, final stage, views,
+the top's sign-off and the project checks of this pass have not run.

@@ -85,3 +85,6 @@ stop_route_eco_signoff,hwq_stop,sign-off,18.6,,8.2,,0,4418.5,"SIGNOFF OPEN, 26 p
 stop_flat_whatif,both,flat timing what-if (scratch),-94.7,,-30.7,,,,"func, the eighth pass top with the second-ECO stop inside: into the stops setup -52.4 ps (client_rd_valid[1] at stop 1; eighth pass -95.1 ps), hold -30.7 ps (client_rsp_ready[6] at stop 6, 127 endpoints; eighth pass -26.3 ps, 638)"
 ring_pass9_grt,hwq_ring,global route and repair,-69.6,-1630.7,-13.0,0,,,"clean-checkout make signoff on the second-ECO stop: placement 148 s, tree 1,512 s, tree repair 198 s (-93.4 ps), global route 333 s; worst stop 0 cfg_rsp_valid into u_cfg_bus.req_wdata, no client port among the ten worst"
 ring_pass9_route,hwq_ring,detailed route (stopped),,,,,513,,"clean-checkout make signoff on the second-ECO stop, 12 threads: 13,084, 3,805, 3,218, 1,027, 781, 690, 625, 555, 513 after 9 iterations in about 62 min"
+ring_pass9_route_restart,hwq_ring,detailed route,,,,,5,,"make signoff restarted at 48b6696, 12 threads, 30 iterations in 9,014 s beside the tenth pass's route; 5 left at x = 1,113.3 um (M3 spacing and shorts to VSS and VDD)"
+ring_pass9_route_eco,hwq_ring,route ECO (stopped),-34.3,,-1.9,,,,"extracted -123.8 ps setup, -19.6 ps hold; after repair -34.3 / -1.9 ps, 556 cells new or resized, 1,095 nets rerouted; the router stopped with DRT-1231 (u_gateway.u_ingress.g_handle[7].size_q[0] D) in iteration 3; a retry by hand passed that iteration and was stopped in the fourth"
+ring_pass10_grt,hwq_ring,global route and repair,-8.3,-41.3,-4.9,0,,,"resistance-aware global route (critical nets 10%) on the ninth pass's tree-stage database, 4 threads, 364 s; before repair -48.0 ps (ninth pass -175.8 ps); worst u_gateway.in_data and the ingress clock gates"

@@ -24,8 +24,12 @@ passes (8.2 ps against 50 ps). Open there: setup misses by 97.9 ps at the
 client ports into the stops and by 93.5 ps into the gateway station, 5
 pins over the slew limit, one clock pin at 65.5 ps, the parasitics `tool:`
 row and the stop's own open items (runs/ring_pass8.rst). The ninth pass,
-on the new stop, is being built by `make signoff` from a clean checkout
-(runs/ring_pass9.rst).
+on the new stop, was built by `make signoff` from a clean checkout through
+its detailed route (5 violations left), and its route ECO stopped on a pin
+without an access point (runs/ring_pass9.rst); that stage now retries. The
+tenth pass, on the same tree, routes globally by wire resistance for its
+critical nets and met setup within 8.3 ps at global route, against 69.6 ps
+(runs/ring_pass10.rst); its later stages have not run yet.
 
 ## Targets and results
 
@@ -104,7 +108,11 @@ breaks a later router run in its session. The stop's second ECO
 (flow/stop/route_eco.tcl) repairs and routes every signal net again. The
 top's route ECO (flow/ring/route_eco.tcl) repairs slew, setup and hold,
 takes the wires of the changed nets and of the nets that the detailed
-route's report names, and routes them again on the routed database. A
+route's report names, and routes them again on the routed database; when
+the router stops on a pin without an access point (DRT-1231), the wires
+around that pin go too and the router starts again. The top's global
+route and the route ECO's incremental one assign layers by resistance for
+the tenth of the nets with the least slack. A
 route fix stage (flow/ring/route_fix.tcl) then reroutes the nets named in
 the route ECO's own remaining violations, and the final stage reads its
 result.
