@@ -202,7 +202,9 @@ run records in `runs/` give the diagnosis.
   pins). Client outputs are left out of the top's hold repair.
 - Sign-off's parasitics check counts the 2,184 abutted client nets as
   unannotated, since they have no wire at the top (a `tool:` row, tried
-  again with signoff 1.6d on the fifth, sixth and eighth passes); the flat timing script accepts exactly those
+  again with signoff 1.6d on the fifth, sixth and eighth passes, and once more by a
+  parasitics-only run on the eighth pass's database, with the same 2,184
+  nets); the flat timing script accepts exactly those
   nets and requires all others, and fails when one other net lacks its
   parasitics.
 - The top's timing with the stop's Liberty views is pessimistic at the stop
@@ -222,4 +224,14 @@ run records in `runs/` give the diagnosis.
   identical databases.
 - The NoC input hold buffers crowd the rows under the M5-to-M8 via stacks
   at x = 1,113 um. Every top route since the sixth pass has left its last
-  violations there, which the route ECO and the route fix stage clear.
+  violations there (the ninth pass 5, runs/ring_pass9.rst), which the route
+  ECO and the route fix stage clear.
+- The resistance-aware global route moves demand onto M6, and the tenth
+  pass's detailed route fell more slowly than the ninth's (2,291 against
+  1,027 violations after 4 iterations; runs/ring_pass10.rst).
+- The route ECO's router can stop on a pin without an access point
+  (DRT-1231) next to cells that the ECO moved or added. The stage now
+  retries with the wires around that pin taken. The first retry took the
+  ninth pass's ECO past its stop; the widened one (every cell within 5 um,
+  559 nets of 445 cells around that pin) has been run on the ninth pass's
+  routed database alone, not yet before a router run.
