@@ -86,8 +86,8 @@ The test command, run by CI on every landing:
 It runs the testbench and mutants through `signoff` at both levels, the stop's
 flow through global placement with its checks, the early sign-off runs of both
 levels and the four-state reset check, and ends with a line `N passed, N
-failed`. A clean checkout of commit 4717650 with an empty HOME passed all
-five in 784 s on this machine, beside a detailed route at 12 threads.
+failed`. A clean checkout of commit 488402f with an empty HOME passed all
+five in about 915 s on this machine, beside a detailed route at 12 threads.
 
 Other targets: `make signoff` (both levels to GDS and their views, `signoff`
 at each and the project's own checks, hours, outside CI; the stop's sign-off
