@@ -28,17 +28,9 @@ set_global_routing_layer_adjustment M7 0.10
 # The route finishes even with overflow, so that its congestion map can be read, and the stage then stops
 # before any repair. Each round that still ends with overflow drops the NDR of one clock net and starts the
 # extra iterations again, so the count is kept low to bound the run.
-#
-# The router assigns layers by resistance for the tenth of the nets with the least slack. Without it, the
-# ninth pass's answers from stop 0 ran about 1,000 um to the east end on M4 (20.3 ohm/um in the kit's
-# setRC.tcl, segments of 110 to 170 um at about 65 ps each) where M6 has 11.9 ohm/um at the same capacitance,
-# and the stage ended at -69.6 ps (TNS -1,630.7 ps). On the same tree-stage database, the resistance-aware route
-# moved demand from M2 and M4 (48.4% and 45.6% used) to M6 (24.2% to 30.8%) without overflow, and setup
-# before repair went from -175.8 to -48.0 ps, and after it to -8.3 ps (TNS -41.3 ps).
 pin_access
 file delete $reports/grt_congestion.rpt
-global_route -resistance_aware -critical_nets_percentage 10 -congestion_iterations 10 \
-  -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations 10 -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose
 if {[file exists $reports/grt_congestion.rpt] && [file size $reports/grt_congestion.rpt] > 0} {
   error "ring: global route leaves overflow, see $reports/grt_congestion.rpt"
 }

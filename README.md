@@ -26,10 +26,13 @@ pins over the slew limit, one clock pin at 65.5 ps, the parasitics `tool:`
 row and the stop's own open items (runs/ring_pass8.rst). The ninth pass,
 on the new stop, was built by `make signoff` from a clean checkout through
 its detailed route (5 violations left), and its route ECO stopped on a pin
-without an access point (runs/ring_pass9.rst); that stage now retries. The
-tenth pass, on the same tree, routes globally by wire resistance for its
-critical nets and met setup within 8.3 ps at global route, against 69.6 ps
-(runs/ring_pass10.rst); its later stages have not run yet.
+without an access point (runs/ring_pass9.rst); that stage now retries, and
+a retry by hand went past the stop. A tenth pass on the same tree tried a
+resistance-aware global route: -8.3 ps at global route against -69.6 ps,
+but after the detailed route and the route ECO's repair it stood at
+-53.3 ps against the ninth pass's -34.3 ps, because the router had moved
+the clock trunk's nets and spread the stops' clock pins by 74.8 ps. The
+global route stage is back to the ninth pass's (runs/ring_pass10.rst).
 
 ## Targets and results
 
@@ -110,9 +113,10 @@ top's route ECO (flow/ring/route_eco.tcl) repairs slew, setup and hold,
 takes the wires of the changed nets and of the nets that the detailed
 route's report names, and routes them again on the routed database; when
 the router stops on a pin without an access point (DRT-1231), the wires
-around that pin go too and the router starts again. The top's global
-route and the route ECO's incremental one assign layers by resistance for
-the tenth of the nets with the least slack. A
+around that pin go too and the router starts again. The route ECO's
+incremental global route, which routes only the nets that the ECO changed,
+assigns layers by resistance for the tenth of the nets with the least
+slack. A
 route fix stage (flow/ring/route_fix.tcl) then reroutes the nets named in
 the route ECO's own remaining violations, and the final stage reads its
 result.
@@ -226,9 +230,12 @@ run records in `runs/` give the diagnosis.
   at x = 1,113 um. Every top route since the sixth pass has left its last
   violations there (the ninth pass 5, runs/ring_pass9.rst), which the route
   ECO and the route fix stage clear.
-- The resistance-aware global route moves demand onto M6, and the tenth
-  pass's detailed route fell more slowly than the ninth's (2,291 against
-  1,027 violations after 4 iterations; runs/ring_pass10.rst).
+- The answers from stop 0 to the configuration bus run about 1,000 um on
+  M4 in one cycle (-69.6 ps at the ninth pass's global route). A
+  resistance-aware global route would put them on M6, but it also moves
+  the clock trunk's nets, and the routed trunk then spread the stops'
+  clock pins by 74.8 ps (runs/ring_pass10.rst). The flow cannot yet set
+  a clock net's layers on its own.
 - The route ECO's router can stop on a pin without an access point
   (DRT-1231) next to cells that the ECO moved or added. The stage now
   retries with the wires around that pin taken. The first retry took the
