@@ -16,8 +16,8 @@ RTL is frozen. The stop's full `signoff` run after its second ECO passes
 slack in every mode (setup +18.6 ps, hold +8.2 ps) and keeps one slew pin
 (355.6 ps) in `signoff/pending` (runs/stop_eco5.rst). That stop closes its
 client inputs with 65 to 130 ps of setup, where the top takes about 105 ps.
-The top's landed figures are from its eighth pass, built by the committed
-flow on the stop after its third ECO: its full `signoff` run ended in
+The top's landed figures are from its eighth pass, built by the flow as it
+stood then on the stop after its third ECO: its full `signoff` run ended in
 SIGNOFF OPEN with 24 checks passing and none failing. Routing, DRC and LVS
 are clean, hold passes in every mode and corner, and port register skew
 passes (8.2 ps against 50 ps). Open there: setup misses by 97.9 ps at the
