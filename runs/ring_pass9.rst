@@ -124,7 +124,7 @@ with status 0).
 
 The stage now takes the wires of the stopped pin's cell and starts the
 router again, and on a second stop at the same cell the wires of every
-cell within 5 um. A run of that retry by hand on this database (the script
+cell within 5 um. A run of that retry outside make on this database (the script
 of commit 455acbc without the 5 um step, which it did not reach) stopped at
 the same pin, took the 5 nets of the flip-flop, and its second start went
 through the third iteration (9,758, 3,478, 3,145, 2,231 violations). It was

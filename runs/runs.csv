@@ -86,7 +86,7 @@ stop_flat_whatif,both,flat timing what-if (scratch),-94.7,,-30.7,,,,"func, the e
 ring_pass9_grt,hwq_ring,global route and repair,-69.6,-1630.7,-13.0,0,,,"clean-checkout make signoff on the second-ECO stop: placement 148 s, tree 1,512 s, tree repair 198 s (-93.4 ps), global route 333 s; worst stop 0 cfg_rsp_valid into u_cfg_bus.req_wdata, no client port among the ten worst"
 ring_pass9_route,hwq_ring,detailed route (stopped),,,,,513,,"clean-checkout make signoff on the second-ECO stop, 12 threads: 13,084, 3,805, 3,218, 1,027, 781, 690, 625, 555, 513 after 9 iterations in about 62 min"
 ring_pass9_route_restart,hwq_ring,detailed route,,,,,5,,"make signoff restarted at 48b6696, 12 threads, 30 iterations in 9,014 s beside the tenth pass's route; 5 left at x = 1,113.3 um (M3 spacing and shorts to VSS and VDD)"
-ring_pass9_route_eco,hwq_ring,route ECO (stopped),-34.3,,-1.9,,,,"extracted -123.8 ps setup, -19.6 ps hold; after repair -34.3 / -1.9 ps, 556 cells new or resized, 1,095 nets rerouted; the router stopped with DRT-1231 (u_gateway.u_ingress.g_handle[7].size_q[0] D) in iteration 3; a retry by hand passed that iteration and was stopped in the fourth"
+ring_pass9_route_eco,hwq_ring,route ECO (stopped),-34.3,,-1.9,,,,"extracted -123.8 ps setup, -19.6 ps hold; after repair -34.3 / -1.9 ps, 556 cells new or resized, 1,095 nets rerouted; the router stopped with DRT-1231 (u_gateway.u_ingress.g_handle[7].size_q[0] D) in iteration 3; a run of the retry outside make passed that iteration and was stopped in the fourth"
 ring_pass10_grt,hwq_ring,global route and repair,-8.3,-41.3,-4.9,0,,,"resistance-aware global route (critical nets 10%) on the ninth pass's tree-stage database, 4 threads, 364 s; before repair -48.0 ps (ninth pass -175.8 ps); worst u_gateway.in_data and the ingress clock gates"
 ring_pass10_route,hwq_ring,detailed route,,,,,8,,"resistance-aware global route's guides, 12 threads, 30 iterations in 15,107 s beside other runs; 2,291 after 4 iterations (ninth pass 1,027); 8 left at x = 1,113.2 to 1,114.1 um"
 ring_pass10_route_eco,hwq_ring,route ECO repair,-53.3,,-21.8,,,,"extracted -95.1 ps setup (ninth pass -123.8), -24.0 ps hold; after repair -53.3 ps at u_stop1/client_rd_queue[2], 168 endpoints (ninth pass -34.3 ps, 30); the stops' clk pins spread 74.8 ps once routed (ninth pass 46.0 ps), west stops early; the global route stage went back to the ninth pass's"

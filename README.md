@@ -27,7 +27,7 @@ row and the stop's own open items (runs/ring_pass8.rst). The ninth pass,
 on the new stop, was built by `make signoff` from a clean checkout through
 its detailed route (5 violations left), and its route ECO stopped on a pin
 without an access point (runs/ring_pass9.rst); that stage now retries, and
-a retry by hand went past the stop. A tenth pass on the same tree tried a
+a run of the retry outside make went past the stop. A tenth pass on the same tree tried a
 resistance-aware global route: -8.3 ps at global route against -69.6 ps,
 but after the detailed route and the route ECO's repair it stood at
 -53.3 ps against the ninth pass's -34.3 ps, because the router had moved
