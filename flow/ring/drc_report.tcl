@@ -13,7 +13,9 @@ proc router_violations {report} {
       incr violations
     } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
       set owned 0
-      foreach source $sources {
+      # Split on blanks, not as a Tcl list: the report escapes a name's brackets (g_entry\[6\]) as the
+      # database spells it, and list parsing would drop the backslashes
+      foreach source [regexp -all -inline {\S+} $sources] {
         if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
           set owned 1
           if {$name ni $nets} {
