@@ -90,3 +90,5 @@ ring_pass9_route_eco,hwq_ring,route ECO (stopped),-34.3,,-1.9,,,,"extracted -123
 ring_pass10_grt,hwq_ring,global route and repair,-8.3,-41.3,-4.9,0,,,"resistance-aware global route (critical nets 10%) on the ninth pass's tree-stage database, 4 threads, 364 s; before repair -48.0 ps (ninth pass -175.8 ps); worst u_gateway.in_data and the ingress clock gates"
 ring_pass10_route,hwq_ring,detailed route,,,,,8,,"resistance-aware global route's guides, 12 threads, 30 iterations in 15,107 s beside other runs; 2,291 after 4 iterations (ninth pass 1,027); 8 left at x = 1,113.2 to 1,114.1 um"
 ring_pass10_route_eco,hwq_ring,route ECO repair,-53.3,,-21.8,,,,"extracted -95.1 ps setup (ninth pass -123.8), -24.0 ps hold; after repair -53.3 ps at u_stop1/client_rd_queue[2], 168 endpoints (ninth pass -34.3 ps, 30); the stops' clk pins spread 74.8 ps once routed (ninth pass 46.0 ps), west stops early; the global route stage went back to the ninth pass's"
+stop_route_eco6,hwq_stop,second ECO with the long-wire buffer and full reroute,9.0,,7.4,,0,4419.2,"1 pin over 280 ps after repair_design (u_station.ring_out_flit[27] D, 361.9 ps), 1 BUFx6f halfway along its 113 um wire; 733 cells new or resized; 15 iterations to 0 (29,580 nets); worst slew 264.4 ps; client setup +53.3 (rd_valid) to +120.2 ps, hold +79.2 ps or more (flow constraints)"
+stop_route_eco6_signoff,hwq_stop,sign-off,9.0,,7.4,,0,4419.2,"SIGNOFF PASS, 26 passed, after the electrical pending row was removed (the run before it: SIGNOFF FAIL only for that stale row); recorded"

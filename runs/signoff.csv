@@ -21,16 +21,16 @@ hwq_stop,bench_mbist_cycles,1286
 hwq_stop,bench_read_latency_max,4
 hwq_stop,bench_stop_rate_pct,70.83
 hwq_stop,bench_write_latency_max,15
-hwq_stop,cell_area_um2,4418.51
+hwq_stop,cell_area_um2,4419.17
 hwq_stop,core_area_um2,11020.8
 hwq_stop,die_area_um2,11323.2
 hwq_stop,excepted_endpoints,6
 hwq_stop,exceptions,9
-hwq_stop,hold_slack_ns,0.008232
+hwq_stop,hold_slack_ns,0.00736
 hwq_stop,max_delays_ns,0.5
 hwq_stop,period_ns,1
-hwq_stop,power_mw,26.9668
-hwq_stop,setup_slack_ns,0.018554
+hwq_stop,power_mw,26.9682
+hwq_stop,setup_slack_ns,0.009025
 hwq_stop,synth_cells,22226
 hwq_stop,timed_endpoints,32439
-hwq_stop,wire_length_um,313745
+hwq_stop,wire_length_um,313709

@@ -62,6 +62,47 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_mode]
 
+# Long wires that the slew repair does not see. It sizes and buffers on its own wire estimate, and with the
+# extracted parasitics loaded it has none ("no estimated parasitics. Using wire load models"), so it holds a
+# routed wire to be free: on the second ECO's routed wires it counted u_station.ring_out_flit[27] D at
+# 361.9 ps, 113 um from its BUFx6f, as repaired and changed nothing (355.6 ps at sign-off). Every input pin
+# still over 280 ps at the slow corner (the limit of 320 ps less the reroute's spread) gets a buffer halfway
+# along from its driver; the legalizer places it and the reroute below wires it.
+set long_wire_master BUFx6f_ASAP7_75t_L
+set long_wire_slew 280
+set long_wire_buffers 0
+# The report brings the pins' slews up to date after the repair; read without it, the pin above gave 320.0 ps
+report_check_types -max_slew -violators
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "INF" || $slew <= $long_wire_slew} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set drivers [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    error "stop route eco: [get_full_name $pin] at [format %.1f $slew] ps has [llength $drivers] drivers"
+  }
+  set load_xy [[sta::sta_to_db_pin $pin] getAvgXY]
+  set driver_xy [[sta::sta_to_db_pin $drivers] getAvgXY]
+  if {![lindex $load_xy 0] || ![lindex $driver_xy 0]} {
+    error "stop route eco: no location for [get_full_name $pin] or its driver"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([lindex $load_xy 1] + [lindex $driver_xy 1]) / 2.0 / $dbu}]
+  set y [expr {([lindex $load_xy 2] + [lindex $driver_xy 2]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $long_wire_master -load_pins $pin -location [list $x $y] -buffer_name long_wire \
+    -net_name long_wire_net
+  set buffer [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  puts [format "stop route eco: %s at %.1f ps, %s from %s at (%.1f, %.1f) um" [get_full_name $pin] $slew \
+    [get_full_name $buffer] [get_full_name $drivers] $x $y]
+  incr long_wire_buffers
+}
+puts "stop route eco: $long_wire_buffers buffers on long wires"
+
 # Setup; the margin covers the reroute of the changed nets. Sizing only: the moves that buffer or unbuffer a net
 # build it from its global route, and on this database one stops at the first of them ("Failed to build tree
 # from global routes for pin hold9052/Y ... found route to 1 pins, expected 8", RSZ-0074), also after a new

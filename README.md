@@ -12,10 +12,14 @@ the register port. The target is ASAP7 at 1.0 GHz at the slow corner (SS,
 
 **Status: not signed off.** Both levels are built from synthesis to GDS by
 `make` (the stop with two chained ECOs, the top on the stop's views), and the
-RTL is frozen. The stop's full `signoff` run after its second ECO passes
-slack in every mode (setup +18.6 ps, hold +8.2 ps) and keeps one slew pin
-(355.6 ps) in `signoff/pending` (runs/stop_eco5.rst). That stop closes its
-client inputs with 65 to 130 ps of setup, where the top takes about 105 ps.
+RTL is frozen. **The stop is signed off:** its full `signoff` run ended in
+SIGNOFF PASS with 26 checks passing (setup +9.0 ps, hold +7.4 ps, worst slew
+264.4 ps), after its second ECO began to buffer the long wire that its slew
+repair missed (runs/stop_eco6.rst). The top has not yet been built on that
+stop: every top figure below comes from the stop before it, whose one slew
+pin (355.6 ps) stood in `signoff/pending` (runs/stop_eco5.rst). The stop
+closes its client inputs with 53 to 120 ps of setup, where the top takes
+about 105 ps.
 The top's landed figures are from its eighth pass, built by the flow as it
 stood then on the stop after its third ECO: its full `signoff` run ended in
 SIGNOFF OPEN with 24 checks passing and none failing. Routing, DRC and LVS
@@ -49,11 +53,11 @@ global route stage is back to the ninth pass's (runs/ring_pass10.rst).
 | Scan chains | at most 700 flops | stop 8 x 601, top 698, 698, 698, 696 | runs/stop_q28_place.rst, top placement log |
 | Stop utilization | 53% | 61% routed after the second ECO | runs/stop_eco5.rst |
 | Fabric aspect and channels | about 11:1, at most 12 um | 10.95:1, 4.05 um | runs/ring_place.rst |
-| Stop setup, slow corner, extracted | no negative slack | +18.6 ps, every mode; client inputs +64.7 ps (read queue) to +130.4 ps | runs/stop_eco5.rst, stop `signoff` |
-| Stop hold, fast corner, extracted | no negative slack | +8.2 ps, every mode; client inputs +78.5 ps or more | runs/stop_eco5.rst, stop `signoff` |
-| Stop slew | 320 ps | 1 pin over, 355.6 ps (pending) | runs/stop_eco5.rst, stop `signoff` |
-| Stop clock-pin slew, port register skew | 60 ps, 50 ps | 41.5 ps, 33.9 ps | stop `signoff`, runs/stop_eco5.rst |
-| Stop static IR drop | 0.75% | VDD 0.31%, VSS 0.37% | stop `signoff`, runs/stop_eco5.rst |
+| Stop setup, slow corner, extracted | no negative slack | +9.0 ps in func and mbist, +112.1 ps in shift; client inputs +53.3 ps (read valid) to +120.2 ps | runs/stop_eco6.rst, stop `signoff` |
+| Stop hold, fast corner, extracted | no negative slack | +7.4 ps, every mode; client inputs +79.2 ps or more | runs/stop_eco6.rst, stop `signoff` |
+| Stop slew | 320 ps | 264.4 ps worst, none over | runs/stop_eco6.rst, stop `signoff` |
+| Stop clock-pin slew, port register skew | 60 ps, 50 ps | 41.4 ps, 33.6 ps | stop `signoff`, runs/stop_eco6.rst |
+| Stop static IR drop | 0.75% | VDD 0.31%, VSS 0.38% | stop `signoff`, runs/stop_eco6.rst |
 | Stop DRC, LVS, routing, equivalence, gate-level bench | clean, pass | clean, pass | stop `signoff` |
 | SLVT share | at most 35% of cells | stop 11.4%, top 17.1%, all 11.9% (eighth pass with the stop after its third ECO) | `scripts/check_targets.tcl` |
 | Top setup and hold, extracted, with the stops' views | no negative slack | eighth pass: setup -97.9 ps at the slow corner in func and mbist (the client ports into the stops, 96 endpoints; -93.5 ps into the gateway station); the MBIST controller's path passes (sixth pass -507.9 ps); hold passes in every mode and corner (pending) | top `signoff`, runs/ring_pass8.rst |
@@ -65,12 +69,13 @@ global route stage is back to the ninth pass's (runs/ring_pass10.rst).
 | Top slew | 320 ps | eighth pass: 5 pins over at the slow corner, worst 358.3 ps (sixth pass 159, worst 482.5 ps) (pending) | top `signoff`, runs/ring_pass8.rst |
 | Scan shift on the final netlists | every chain | 68 top chains and 8 stop chains pass (eighth pass, the stop after its third ECO) | `scripts/scan_shift.sh`, runs/ring_pass8.rst |
 
-The stop's figures are from its full `signoff` run on the final database
-after its second ECO, in the clean-checkout run of `make signoff`
-(runs/stop_eco5.rst), except where a row names the third ECO. The top's sign-off figures are from
-its full `signoff` run on the final database of its eighth pass, built by the
-committed flow on those stop views and recorded in runs/signoff.csv
-(runs/ring_pass8.rst). Rows that name the fifth, third or second pass give
+The stop's figures are from its full `signoff` run with `--record` on the
+final database of its second ECO with the long-wire buffer
+(runs/stop_eco6.rst), except where a row names the third ECO or points to
+runs/stop_eco5.rst (the second ECO before the buffer, in the clean-checkout
+run of `make signoff`). The top's sign-off figures are from its full
+`signoff` run on the final database of its eighth pass, built by the flow as
+it stood then on the stop after its third ECO (runs/ring_pass8.rst). Rows that name the fifth, third or second pass give
 checks that were not run again on the eighth (runs/ring_pass5.rst,
 runs/ring_pass3.rst, runs/ring_pass2.rst). The project checks of `make signoff`
 (`scripts/own_checks.sh`) ran on the eighth pass: 14 passed and 10 failed,
@@ -108,7 +113,9 @@ clean checkout rebuilt the stop's synthesis, placement, tree and detailed
 route byte for byte (runs/ring_pass9.rst). Both levels repair once more on
 their routed wires, extracted in a session of their own, since extraction
 breaks a later router run in its session. The stop's second ECO
-(flow/stop/route_eco.tcl) repairs and routes every signal net again. The
+(flow/stop/route_eco.tcl) repairs, puts a buffer halfway along any wire
+whose load pin its slew repair leaves over 280 ps, and routes every signal
+net again. The
 top's route ECO (flow/ring/route_eco.tcl) repairs slew, setup and hold,
 takes the wires of the changed nets and of the nets that the detailed
 route's report names, and routes them again on the routed database; when
@@ -166,10 +173,12 @@ run records in `runs/` give the diagnosis.
   ps flat, and hold -26.3 ps flat at the fast corner. At the top the 5%
   derate on both sides of about 1.2 ns of latency, with no common-path
   credit against the reference register, takes about 105 ps of the setup
-  window. The stop after its second ECO keeps 114 to 130 ps at the write
+  window. The stop after its second ECO kept 114 to 130 ps at the write
   channel and `client_rsp_ready`, and 65 to 68 ps at the read request,
-  whose decode cannot also keep a wider hold window (runs/stop_eco5.rst).
-  The top has not yet been built on that stop. Flat, with it inside the
+  whose decode cannot also keep a wider hold window (runs/stop_eco5.rst);
+  with the long-wire buffer and its full reroute it keeps 89 to 120 ps and
+  53 to 66 ps (runs/stop_eco6.rst). Neither stop has had a full top built
+  around it yet. Flat, with the first inside the
   eighth pass's top (a what-if), setup into the stops goes from -95.1 to
   -52.4 ps (the read request at stop 1), while hold stays short by 30.7 ps
   (stop 6, 127 endpoints against 638). Flat timing's reference register in
@@ -195,11 +204,10 @@ run records in `runs/` give the diagnosis.
   netlists, it misses by 6.3 ps at the slow corner (stop 6's
   `cfg_rsp_valid` into the configuration bus) and by 14.2 ps in shift at
   the fast corner, besides the client ports.
-- Stop: one pin at 355.6 ps against 320 ps of slew
-  (`u_station.ring_out_flit[27]`), which the second ECO's slew repair
-  counts and leaves as it is (runs/stop_eco5.rst). The second ECO repairs
-  setup by sizing only, since the resizer's buffering stopped on this
-  database (RSZ-0074).
+- Stop: the second ECO repairs setup by sizing only, since the resizer's
+  buffering stopped on this database (RSZ-0074). Its slew repair has no wire
+  estimate with the extracted parasitics loaded (EST-0027), so the stage
+  buffers any pin still over 280 ps itself (runs/stop_eco6.rst).
 - The client ports are left out of the top's hold repair, since they lie
   on the stops' pins.
 - 2,184 client ports without a buffer (the plan abuts them on the stop
