@@ -92,3 +92,6 @@ ring_pass10_route,hwq_ring,detailed route,,,,,8,,"resistance-aware global route'
 ring_pass10_route_eco,hwq_ring,route ECO repair,-53.3,,-21.8,,,,"extracted -95.1 ps setup (ninth pass -123.8), -24.0 ps hold; after repair -53.3 ps at u_stop1/client_rd_queue[2], 168 endpoints (ninth pass -34.3 ps, 30); the stops' clk pins spread 74.8 ps once routed (ninth pass 46.0 ps), west stops early; the global route stage went back to the ninth pass's"
 stop_route_eco6,hwq_stop,second ECO with the long-wire buffer and full reroute,9.0,,7.4,,0,4419.2,"1 pin over 280 ps after repair_design (u_station.ring_out_flit[27] D, 361.9 ps), 1 BUFx6f halfway along its 113 um wire; 733 cells new or resized; 15 iterations to 0 (29,580 nets); worst slew 264.4 ps; client setup +53.3 (rd_valid) to +120.2 ps, hold +79.2 ps or more (flow constraints)"
 stop_route_eco6_signoff,hwq_stop,sign-off,9.0,,7.4,,0,4419.2,"SIGNOFF PASS, 26 passed, after the electrical pending row was removed (the run before it: SIGNOFF FAIL only for that stale row); recorded"
+ring_pass9_route_eco_retry,hwq_ring,route ECO with the retry,-34.3,,-1.9,,1650,,"clean-checkout make signoff at e1c9eed: repair as before (556 cells, 1,095 nets); router 7,772, 1,795, then DRT-1231 at the same pin; the retry's restart 9,444, 3,439, 3,121, 2,215 ... 1,650 after 30 iterations, 1,038 of them at x = 1,080 to 1,124 um, y < 20 um"
+ring_pass9_route_eco_plain_grt,hwq_ring,route ECO without resistance-aware layers (scratch),-34.3,,-1.9,,,,"same repair; router 10,540, 2,137, DRT-1231 at the same pin; restart 12,493, 4,071, 3,659, 2,761, then stopped; the flags stay"
+ring_pass11_grt,hwq_ring,global route and repair,-93.4,-884.7,1.0,0,,,"the top on the signed-off stop (second ECO with the long-wire buffer), lowest priority beside other runs: placement 1,151 s, tree 2,664 s, tree repair 235 s (-81.1 ps, TNS -4,456.4 ps), global route 416 s; worst u_reg_bridge.waiting into u_cfg_bus.stop_select[2] through 6 hold buffers (160 ps) and 4 wire buffers (about 480 ps); detailed route not run"

@@ -66,8 +66,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The global router's settings of flow/ring/global_route.tcl (its resistance-aware flags go with the
-# incremental route below, since each call sets them anew)
+# The global router's settings of flow/ring/global_route.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.15
@@ -149,8 +148,12 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
-# The new and changed nets get the global route stage's resistance-aware layer assignment (a probe on the tenth
-# pass's global route database took this call through a slew repair of 53 buffers)
+# The new and changed nets get resistance-aware layers, for the tenth of them with the least slack, although
+# the global route stage no longer uses them (runs/ring_pass10.rst): this call routes only the nets that the ECO
+# changed, and the trunk's nets are not among them (the leaf clock nets of resized flops are). A trial of the
+# ninth pass's ECO without the flags stopped on DRT-1231 at the same pin, and its router's restart ran worse
+# over its first four iterations (12,493, 4,071, 3,659, 2,761 violations against 9,444, 3,439, 3,121, 2,215;
+# runs/ring_pass9.rst).
 global_route -end_incremental -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file $reports/route_eco_congestion.rpt
 
