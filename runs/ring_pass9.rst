@@ -196,6 +196,95 @@ copy of flow/ring/stage.sh's key formula that writes the key of the one
 named stage). A clean build runs the stage again.
 
 With the fix, the route fix stage took the wires of the 874 nets and routed
-them again: 7,559, 1,857, 1,551, 967, 818, 655, 486, 464, 413, 339, 198,
-177, 165, 61, 45, 48, 44 violations over its first 17 iterations, which
-converge where the route ECO's router had stood still.
+them again in 8,320 s at 12 threads: 7,559, 1,857, 1,551, 967, 818, 655,
+486, 464, 413, 339, 198, 177, 165, 61, 45, 48, 44, 49, 17, 11, 10, 10, 3,
+3, 3, 3, 3, 3, 3 violations as the router reported them, and 3 in its
+final report. So it converged where the route ECO's restarted router had
+stood still. The 3 left lie at x = 1,113.3 um, y = 9.7 to 11.0 um, the spot
+of every earlier pass: an M2 short between ``_02906_`` and ``_10853_``, an
+M3 short of ``_10853_`` to VDD and an M3 spacing of ``_01435_`` to VSS.
+
+The final stage, GDS and views followed (19 s, 18 s and 102 s).
+
+Sign-off
+--------
+
+The top's full ``signoff`` run in ``make signoff`` (14 jobs) ended in
+SIGNOFF FAIL with 22 checks passing:
+
+=============  ===========================================================
+Check          Result
+=============  ===========================================================
+routing, lvs   fail: the route fix's 3 violations, one of them the short
+               VDD to ``_02906_`` to ``_10853_``; DRC passes on the windows
+               that it drew
+slack          setup at the slow corner -195.8 ps in func (96 endpoints)
+               and mbist (98), ``u_reg_bridge.settle[3]`` into
+               ``u_cfg_bus.stop_select[2]``; output hold at the fast corner
+               -7.7 ps in every mode at ``client_rsp_data`` (stop 2, 38
+               endpoints)
+electrical     14 pins over the slew limit at the slow corner (4 typical,
+               3 fast), worst ``scan_mode_trunk1/A`` at 505.9 ps, then
+               ``_12725_/B`` at 376.8 ps; 2,184 client ports without a
+               buffer
+clocks         every item passes: clock-pin slew 47.3 ps at the typical
+               corner (eighth pass 65.5 ps), port register skew 10.2,
+               8.2 and 5.2 ps at the slow, typical and fast corners; the
+               check fails only on its pending row, which is removed
+parasitics     the 2,184 abutted client nets (the ``tool:`` row)
+levels         the stop's sign-off in this folder is OPEN (its build is
+               the stop before the long-wire buffer)
+record         setup differs from the eighth pass's recorded figure; the
+               run was not recorded
+ir             VDD 1.75%, VSS 1.89% (limit 2.25%)
+=============  ===========================================================
+
+The worst setup path ends in ``wire20198``, a ``BUFx2_ASAP7_75t_L`` that
+the route ECO's slew repair added at x = 478.4 um to drive
+``u_cfg_bus.stop_select[2]`` at x = 311.1 um: 167 um of wire, 37.4 fF,
+249 ps of slew at its output and 291 ps at the D pin. The route ECO
+repairs with the extracted parasitics loaded, and a net that the repair
+creates has none until it is routed, so the repair timed this buffer on a
+free wire (-34.3 ps for the whole design after repair). The same kind of
+buffer stood at the end of the eighth pass's -93.5 ps path (``wire19953``,
+a BUFx2 on 39 fF). The stop's second ECO met the same blind spot in its
+slew repair (runs/stop_eco6.rst). The path also carries two hold buffers
+ahead of its fork and five ``BUFx12f`` wire buffers across the strip.
+
+The ring's rows in runs/signoff.csv stay the eighth pass's, since this run
+was not made with ``--record``.
+
+Project checks
+--------------
+
+``scripts/own_checks.sh`` then ran on both levels' sign-off netlists and
+SPEF: 15 passed, 9 failed.
+
+=====================  ======================================================
+Check                  Result
+=====================  ======================================================
+flat timing            setup at the slow corner -196.8 ps in func (200
+                       endpoints) and mbist (202), ``u_cfg_bus.stop_select[2]``;
+                       stop 0's answers into ``u_cfg_bus.req_wdata`` -183.2 ps;
+                       into the stops -44.4 ps at worst (stop 2). Hold at the
+                       fast corner -36.9 ps in func and mbist
+                       (``client_rsp_ready[7]`` into stop 7, 163 endpoints),
+                       -24.8 ps in shift (77). Shift at the slow corner passes.
+port clocks            func and mbist fail: stop 2's client port registers
+                       61.9 ps (slow) and 67.7 ps (fast) off the ring's mean,
+                       against 50 ps; shift passes
+SRAM slack             func 82.1 ps into the macros flat (eighth pass 69.5),
+                       mbist 189.2 ps; pass
+SLVT share             stop 12.0%, top 17.9%, all 12.5%; pass
+summed IR              2.27% (VDD 2.06%, VSS 2.27%); pass
+scan shift             8 stop chains and 68 top chains; pass
+gate-level MBIST       1,286 cycles, the faulty macro alone failed; pass
+four-state reset,      pass
+scan paths, stop
+floorplan
+=====================  ======================================================
+
+Against the eighth pass, the route ECO's buffer made the worst setup path
+twice as bad, while the stops' client inputs improved (flat -95.1 to
+-44.4 ps) and hold into the stops got worse (-26.3 to -36.9 ps), following
+the spread of the stop taps (port clocks 55.5 to 61.9 ps).

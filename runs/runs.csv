@@ -95,3 +95,6 @@ stop_route_eco6_signoff,hwq_stop,sign-off,9.0,,7.4,,0,4419.2,"SIGNOFF PASS, 26 p
 ring_pass9_route_eco_retry,hwq_ring,route ECO with the retry,-34.3,,-1.9,,1650,,"clean-checkout make signoff at e1c9eed: repair as before (556 cells, 1,095 nets); router 7,772, 1,795, then DRT-1231 at the same pin; the retry's restart 9,444, 3,439, 3,121, 2,215 ... 1,650 after 30 iterations, 1,038 of them at x = 1,080 to 1,124 um, y < 20 um"
 ring_pass9_route_eco_plain_grt,hwq_ring,route ECO without resistance-aware layers (scratch),-34.3,,-1.9,,,,"same repair; router 10,540, 2,137, DRT-1231 at the same pin; restart 12,493, 4,071, 3,659, 2,761, then stopped; the flags stay"
 ring_pass11_grt,hwq_ring,global route and repair,-93.4,-884.7,1.0,0,,,"the top on the signed-off stop (second ECO with the long-wire buffer), lowest priority beside other runs: placement 1,151 s, tree 2,664 s, tree repair 235 s (-81.1 ps, TNS -4,456.4 ps), global route 416 s; worst u_reg_bridge.waiting into u_cfg_bus.stop_select[2] through 6 hold buffers (160 ps) and 4 wire buffers (about 480 ps); detailed route not run"
+ring_pass9_route_fix,hwq_ring,route fix,,,,,3,,"874 nets named in the route ECO's 1,650 violations rerouted in 8,320 s at 12 threads: 7,559, 1,857, 1,551, 967 ... 10, 3; the 3 left at x = 1,113.3 um (two shorts, one to VDD)"
+ring_pass9_signoff,hwq_ring,sign-off,-195.8,,-7.7,,3,3411.0,"SIGNOFF FAIL, 22 passed; failed: routing, lvs (the route fix's 3 violations), clocks (stale pending row only), record; open: slack (u_cfg_bus.stop_select[2] behind a BUFx2 on 167 um from the route ECO; output hold at client_rsp_data), electrical (14 slew pins, worst 505.9 ps), parasitics (tool row), levels; clock-pin slew 47.3 ps, port skew 10.2 ps, IR 1.75/1.89%; not recorded"
+ring_pass9_own_checks,both,project checks,-196.8,,-36.9,,,,"15 passed, 9 failed: flat timing in five runs (func and mbist setup -196.8 ps, hold -36.9 ps at the fast corner; shift hold -24.8 ps) and port clocks in func and mbist (61.9 and 67.7 ps against 50); SRAM 82.1 ps, SLVT 12.5%, summed IR 2.27%, scan shift, gate-level MBIST pass"

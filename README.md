@@ -8,7 +8,7 @@ with eight 128x64 SRAMs) sit in one row of a strip about 11:1, and the top
 the register port. The target is ASAP7 at 1.0 GHz at the slow corner (SS,
 0.63 V, 100 C).
 
-![The routed top of the eighth pass: eight stops in a row, the south strip, the east block and the M9 straps](runs/hwq_ring.png)
+![The routed top of the ninth pass: eight stops in a row, the south strip, the east block and the M9 straps](runs/hwq_ring.png)
 
 **Status: not signed off.** Both levels are built from synthesis to GDS by
 `make` (the stop with two chained ECOs, the top on the stop's views), and the
@@ -16,26 +16,26 @@ RTL is frozen. **The stop is signed off:** its full `signoff` run ended in
 SIGNOFF PASS with 26 checks passing (setup +9.0 ps, hold +7.4 ps, worst slew
 264.4 ps), after its second ECO began to buffer the long wire that its slew
 repair missed (runs/stop_eco6.rst). The top has not yet been built on that
-stop: every top figure below comes from the stop before it, whose one slew
-pin (355.6 ps) stood in `signoff/pending` (runs/stop_eco5.rst). The stop
+stop: every top figure below comes from earlier stops, the last of which
+kept one slew pin (355.6 ps) in `signoff/pending` (runs/stop_eco5.rst). The stop
 closes its client inputs with 53 to 120 ps of setup, where the top takes
 about 105 ps.
-The top's landed figures are from its eighth pass, built by the flow as it
-stood then on the stop after its third ECO: its full `signoff` run ended in
-SIGNOFF OPEN with 24 checks passing and none failing. Routing, DRC and LVS
-are clean, hold passes in every mode and corner, and port register skew
-passes (8.2 ps against 50 ps). Open there: setup misses by 97.9 ps at the
-client ports into the stops and by 93.5 ps into the gateway station, 5
-pins over the slew limit, one clock pin at 65.5 ps, the parasitics `tool:`
-row and the stop's own open items (runs/ring_pass8.rst). The ninth pass,
-on the new stop, was built by `make signoff` from a clean checkout through
-its detailed route (5 violations left), and its route ECO stopped on a pin
-without an access point (runs/ring_pass9.rst); that stage now retries, and
-a run of the retry outside make went past the stop. A tenth pass on the same tree tried a
-resistance-aware global route: -8.3 ps at global route against -69.6 ps,
-but after the detailed route and the route ECO's repair it stood at
--53.3 ps against the ninth pass's -34.3 ps, because the router had moved
-the clock trunk's nets and spread the stops' clock pins by 74.8 ps. The
+The top's latest full run is its ninth pass, built by `make signoff` from a
+clean checkout on the stop before the long-wire buffer: SIGNOFF FAIL with
+22 checks passing (runs/ring_pass9.rst). After the route ECO's router
+stopped on a pin without an access point, its retry went on but left 1,650
+violations, and the route fix stage brought them down to 3 at
+x = 1,113.3 um, whose two shorts fail routing and LVS. Setup misses by
+195.8 ps at the configuration bus's `stop_select[2]`, through a weak buffer
+that the route ECO's repair put on 167 um of wire while the new net had no
+parasitics, and output hold by 7.7 ps at stop 2's client response data; 14
+pins are over the slew limit. The clock checks now pass in full (clock-pin
+slew 47.3 ps, port register skew 10.2 ps). The eighth pass, on the stop
+after its third ECO, had routed clean with setup -97.9 ps and hold met
+(runs/ring_pass8.rst). An eleventh pass on the signed-off stop has run
+through global route: -93.4 ps with no overflow (runs/ring_pass11.rst). A
+tenth pass tried a resistance-aware global route: better at global route,
+but the routed clock trunk spread the stops' clock pins by 74.8 ps, so the
 global route stage is back to the ninth pass's (runs/ring_pass10.rst).
 
 ## Targets and results
@@ -45,7 +45,7 @@ global route stage is back to the ninth pass's (runs/ring_pass10.rst).
 | Sustained rate, lowest stop, writes and reads per 100 cycles | at least 66.66 | 70.83 | bench `test=workload` |
 | Write latency, handshake to the read that returns it | at most 20 | 15 | bench `test=latency` |
 | Read latency | at most 4 | 4 | bench `test=latency` |
-| MBIST, all 64 macros in parallel | under 4,000 cycles | 1,286 | bench `test=mbist`; gate level on the eighth pass's top with the stop after its third ECO, `scripts/gate_mbist.sh` |
+| MBIST, all 64 macros in parallel | under 4,000 cycles | 1,286 | bench `test=mbist`; gate level on the ninth pass's top and stop (1,286 cycles), `scripts/gate_mbist.sh` |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
 | Mutants, stop and top | 26 of 30, 14 of 20 | stop 28 and 20, top 29 and 20 | `signoff --only mutants`; survivors in Open items |
 | Stop cells (plan about 22,000) | size check 1.5 x 44,000 | 22,226 synthesized, 29,579 routed after the third ECO | runs/sizing.rst, runs/stop_eco3.rst |
@@ -59,31 +59,33 @@ global route stage is back to the ninth pass's (runs/ring_pass10.rst).
 | Stop clock-pin slew, port register skew | 60 ps, 50 ps | 41.4 ps, 33.6 ps | stop `signoff`, runs/stop_eco6.rst |
 | Stop static IR drop | 0.75% | VDD 0.31%, VSS 0.38% | stop `signoff`, runs/stop_eco6.rst |
 | Stop DRC, LVS, routing, equivalence, gate-level bench | clean, pass | clean, pass | stop `signoff` |
-| SLVT share | at most 35% of cells | stop 11.4%, top 17.1%, all 11.9% (eighth pass with the stop after its third ECO) | `scripts/check_targets.tcl` |
-| Top setup and hold, extracted, with the stops' views | no negative slack | eighth pass: setup -97.9 ps at the slow corner in func and mbist (the client ports into the stops, 96 endpoints; -93.5 ps into the gateway station); the MBIST controller's path passes (sixth pass -507.9 ps); hold passes in every mode and corner (pending) | top `signoff`, runs/ring_pass8.rst |
-| Flat timing, every mode, slow and fast | no negative slack | eighth pass: setup -95.1 ps (func and mbist, `client_wr_valid[1]` into stop 1, 314 endpoints) and -55.8 ps (`rst_n` to stop 0's reset synchronizer, every mode) at the slow corner; hold -26.3 ps at the fast corner (`client_rsp_ready[6]` into stop 6, 638 endpoints), -14.2 ps in shift, -6.3 ps at the slow corner (pending) | `scripts/flat_timing.tcl`, runs/ring_pass8.rst |
-| Functional SRAM setup slack, 64 macros | at least 50 ps | func: 69.5 ps flat (eighth pass on the stop after its third ECO, all 64 macros); stop alone after its second ECO 76.5 ps; mbist 189.7 ps flat | `scripts/sram_slack.tcl`, runs/ring_pass8.rst, runs/stop_eco5.rst |
-| Top routing, DRC, LVS | clean | eighth pass: clean after the route ECO (the detailed route left 2 violations by the M5-to-M8 via stacks at x = 1,113 um; the ECO rerouted them with 1,181 changed nets); DRC on the 249 of 1,243 windows drawn | top `signoff`, runs/ring_pass8.rst |
-| Top static IR drop, and summed with the stop's | 2.25%, 3% summed | VDD 1.74%, VSS 1.88%; summed VDD 2.05%, VSS 2.30% (eighth pass) | top `signoff`, `scripts/check_targets.tcl`, runs/ring_pass8.rst |
-| Top port register skew, clock-pin slew | 50 ps, 60 ps | 8.2 ps (slow), 5.2 ps (typical), 6.2 ps (fast); 1 clock pin at 65.5 ps at the typical corner (pending) | top `signoff`, runs/ring_pass8.rst |
-| Top slew | 320 ps | eighth pass: 5 pins over at the slow corner, worst 358.3 ps (sixth pass 159, worst 482.5 ps) (pending) | top `signoff`, runs/ring_pass8.rst |
-| Scan shift on the final netlists | every chain | 68 top chains and 8 stop chains pass (eighth pass, the stop after its third ECO) | `scripts/scan_shift.sh`, runs/ring_pass8.rst |
+| SLVT share | at most 35% of cells | stop 12.0%, top 17.9%, all 12.5% (ninth pass) | `scripts/check_targets.tcl` |
+| Top setup and hold, extracted, with the stops' views | no negative slack | ninth pass: setup -195.8 ps at the slow corner in func (96 endpoints) and mbist, `u_reg_bridge.settle[3]` into `u_cfg_bus.stop_select[2]` through a BUFx2 that the route ECO put on 167 um of wire; output hold -7.7 ps at the fast corner at stop 2's `client_rsp_data` (38 endpoints) (pending). Eighth pass: -97.9 ps, hold met | top `signoff`, runs/ring_pass9.rst, runs/ring_pass8.rst |
+| Flat timing, every mode, slow and fast | no negative slack | ninth pass: setup -196.8 ps at the slow corner in func and mbist (`u_cfg_bus.stop_select[2]`, 200 endpoints; stop 0's answers into `u_cfg_bus.req_wdata` -183.2 ps; into the stops -44.4 ps at worst); hold -36.9 ps at the fast corner (`client_rsp_ready[7]` into stop 7, 163 endpoints) and -24.8 ps in shift (pending). Eighth pass: setup -95.1 ps, hold -26.3 ps | `scripts/flat_timing.tcl`, runs/ring_pass9.rst, runs/ring_pass8.rst |
+| Functional SRAM setup slack, 64 macros | at least 50 ps | func: 82.1 ps flat (ninth pass, all 64 macros; eighth pass 69.5 ps); stop alone after its second ECO 76.5 ps; mbist 189.2 ps flat | `scripts/sram_slack.tcl`, runs/ring_pass9.rst, runs/stop_eco5.rst |
+| Top routing, DRC, LVS | clean | ninth pass: 3 router violations at x = 1,113.3 um after the route fix (two shorts, one of them to VDD, which LVS counts), DRC passes on its windows (pending); eighth pass clean | top `signoff`, runs/ring_pass9.rst, runs/ring_pass8.rst |
+| Top static IR drop, and summed with the stop's | 2.25%, 3% summed | ninth pass VDD 1.75%, VSS 1.89%; summed VDD 2.06%, VSS 2.27% | top `signoff`, `scripts/check_targets.tcl`, runs/ring_pass9.rst, runs/ring_pass8.rst |
+| Top port register skew, clock-pin slew | 50 ps, 60 ps | ninth pass: 10.2 ps (slow), 8.2 ps (typical), 5.2 ps (fast); clock-pin slew 47.3 ps at the typical corner (eighth pass 65.5 ps) | top `signoff`, runs/ring_pass9.rst |
+| Top slew | 320 ps | ninth pass: 14 pins over at the slow corner, worst `scan_mode_trunk1/A` 505.9 ps (eighth pass 5, worst 358.3 ps) (pending) | top `signoff`, runs/ring_pass9.rst |
+| Scan shift on the final netlists | every chain | 68 top chains and 8 stop chains pass (ninth pass) | `scripts/scan_shift.sh`, runs/ring_pass9.rst |
 
 The stop's figures are from its full `signoff` run with `--record` on the
 final database of its second ECO with the long-wire buffer
 (runs/stop_eco6.rst), except where a row names the third ECO or points to
 runs/stop_eco5.rst (the second ECO before the buffer, in the clean-checkout
 run of `make signoff`). The top's sign-off figures are from its full
-`signoff` run on the final database of its eighth pass, built by the flow as
-it stood then on the stop after its third ECO (runs/ring_pass8.rst). Rows that name the fifth, third or second pass give
+`signoff` run in the ninth pass's `make signoff` where a row names the ninth
+pass (runs/ring_pass9.rst, not recorded in runs/signoff.csv), and otherwise
+from the eighth pass, built by the flow as it stood then on the stop after
+its third ECO and recorded (runs/ring_pass8.rst). Rows that name the fifth, third or second pass give
 checks that were not run again on the eighth (runs/ring_pass5.rst,
 runs/ring_pass3.rst, runs/ring_pass2.rst). The project checks of `make signoff`
-(`scripts/own_checks.sh`) ran on the eighth pass: 14 passed and 10 failed,
-the six flat timing runs and the port clocks in func and mbist at both
-corners (stop 1's client port registers 55.5 ps off the mean at the slow
-corner and 50.0 ps at the fast one, against 50 ps; 49.0 ps in the sixth
-pass). The SRAM slack, SLVT share,
-summed IR, scan shift, gate-level MBIST and four-state reset checks pass.
+(`scripts/own_checks.sh`) ran on the ninth pass: 15 passed and 9 failed,
+five flat timing runs (shift at the slow corner passes) and the port clocks
+in func and mbist at both corners (stop 2's client port registers 61.9 ps
+off the mean at the slow corner and 67.7 ps at the fast one, against 50 ps;
+eighth pass 55.5 and 50.0 ps). The SRAM slack, SLVT share, summed IR, scan
+shift, scan paths, gate-level MBIST and four-state reset checks pass.
 
 ## Running it
 
@@ -94,8 +96,8 @@ The test command, run by CI on every landing:
 It runs the testbench and mutants through `signoff` at both levels, the stop's
 flow through global placement with its checks, the early sign-off runs of both
 levels and the four-state reset check, and ends with a line `N passed, N
-failed`. A clean checkout of commit 488402f with an empty HOME passed all
-five in about 915 s on this machine, beside a detailed route at 12 threads.
+failed`. A clean checkout of commit 836c59d with an empty HOME passed all
+five in 819 s on this machine, beside the top's route fix at 12 threads.
 
 Other targets: `make signoff` (both levels to GDS and their views, `signoff`
 at each and the project's own checks, hours, outside CI; the stop's sign-off
@@ -161,13 +163,20 @@ and, for the protocol models, rumur.
 Every miss below also stands in `signoff/pending` with its figure, and the
 run records in `runs/` give the diagnosis.
 
-- Top functional setup at the slow corner (eighth pass): -93.5 ps from
-  `u_gateway.in_queue[1]` into the gateway station's `ring_out_flit[133]`.
-  The route ECO's slew repair put `wire19953`, a `BUFx2_ASAP7_75t_L`, on
-  39 fF, but the path already missed by 90.6 ps on the detailed route: the
-  station's output registers sit about 340 ps of buffered wire from the
-  logic that feeds them. Its load `wire13374` is the worst of the 5 slew
-  pins (358.3 ps).
+- Top functional setup at the slow corner (ninth pass): -195.8 ps from
+  `u_reg_bridge.settle[3]` into `u_cfg_bus.stop_select[2]`. Its last stage
+  is `wire20198`, a `BUFx2_ASAP7_75t_L` that the route ECO's slew repair
+  put on 167 um of wire (37.4 fF, 249 ps of slew). The ECO repairs with the
+  extracted parasitics loaded, and a net that it creates has none until it
+  is routed, so the repair timed the buffer on a free wire. The eighth
+  pass's -93.5 ps path into the gateway station ended the same way
+  (`wire19953`, a BUFx2 on 39 fF). The stop's second ECO met the same blind
+  spot and now buffers by its own reading (runs/stop_eco6.rst); the top's
+  route ECO does not yet.
+- On the eleventh pass's global route, six hold buffers (160 ps) from the
+  tree repair stand on `u_reg_bridge.waiting`'s output ahead of its fork,
+  and its path to `u_cfg_bus.stop_select[2]` misses setup by 93.4 ps
+  (runs/ring_pass11.rst).
 - Client ports into the stops (eighth pass): -97.9 ps
   (`client_rsp_ready[1]`) at the slow corner with the stops' views, -95.1
   ps flat, and hold -26.3 ps flat at the fast corner. At the top the 5%
@@ -191,9 +200,10 @@ run records in `runs/` give the diagnosis.
   arc. The route ECO now repairs these paths to 680 ps; a trial on the
   eighth pass brought stop 0's pin from 984.0 to 897.4 ps, not yet timed
   flat.
-- Top clock: port register skew passes (8.2 ps); one clock pin at 65.5 ps
-  against 60 ps at the typical corner, and the project's port-clock check
-  reads stop 1's client port registers 55.5 ps (slow) and 50.0 ps (fast)
+- Top clock: port register skew passes (10.2 ps) and so does clock-pin
+  slew in the ninth pass (47.3 ps; eighth pass 65.5 ps at the typical
+  corner). In the eighth pass the project's port-clock check
+  read stop 1's client port registers 55.5 ps (slow) and 50.0 ps (fast)
   off the mean against 50 ps. Once routed, the trunk's west end
   still arrives before its east end: the router put the west trunk nets
   partly on M6 and M7 and the east ones on M4 (runs/ring_pass6.rst), and
@@ -214,7 +224,7 @@ run records in `runs/` give the diagnosis.
   pins). Client outputs are left out of the top's hold repair.
 - Sign-off's parasitics check counts the 2,184 abutted client nets as
   unannotated, since they have no wire at the top (a `tool:` row, tried
-  again with signoff 1.6d on the fifth, sixth and eighth passes, and once more by a
+  again with signoff 1.6d on the fifth, sixth, eighth and ninth passes, and once more by a
   parasitics-only run on the eighth pass's database, with the same 2,184
   nets); the flat timing script accepts exactly those
   nets and requires all others, and fails when one other net lacks its
@@ -236,8 +246,9 @@ run records in `runs/` give the diagnosis.
   identical databases.
 - The NoC input hold buffers crowd the rows under the M5-to-M8 via stacks
   at x = 1,113 um. Every top route since the sixth pass has left its last
-  violations there (the ninth pass 5, runs/ring_pass9.rst), which the route
-  ECO and the route fix stage clear.
+  violations there (the ninth pass's detailed route 5), which the route ECO
+  and the route fix stage cleared up to the eighth pass; in the ninth the
+  route fix left 3 there, two of them shorts (runs/ring_pass9.rst).
 - The answers from stop 0 to the configuration bus run about 1,000 um on
   M4 in one cycle (-69.6 ps at the ninth pass's global route). A
   resistance-aware global route would put them on M6, but it also moves
@@ -245,8 +256,11 @@ run records in `runs/` give the diagnosis.
   clock pins by 74.8 ps (runs/ring_pass10.rst). The flow cannot yet set
   a clock net's layers on its own.
 - The route ECO's router can stop on a pin without an access point
-  (DRT-1231) next to cells that the ECO moved or added. The stage now
-  retries with the wires around that pin taken. The first retry took the
-  ninth pass's ECO past its stop; the widened one (every cell within 5 um,
-  559 nets of 445 cells around that pin) has been run on the ninth pass's
-  routed database alone, not yet before a router run.
+  (DRT-1231) next to cells that the ECO moved or added. The stage retries
+  with the wires of that cell's nets taken. In the ninth pass the retry went
+  past the stop, but the restarted router then stood at about 1,650
+  violations for most of its 30 iterations (the first start had fallen to
+  1,795 after two), 1,038 of them in the corner of the NoC ports; the route
+  fix stage brought them to 3 in 8,320 s. A trial without the ECO's
+  resistance-aware layers stopped at the same pin and ran no better. The
+  widened step (every cell within 5 um) has not yet run before a router.
