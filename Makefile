@@ -3,6 +3,9 @@
 export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 JOBS ?= 14
+# make signoff SIGNOFF_RECORD=--record writes each level's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
+export SIGNOFF_RECORD
 
 .PHONY: all views test ci bench bench-stop bench-ring early model xcheck mutants-proof signoff pin-orders
 

@@ -209,7 +209,7 @@ $(STOP_VIEWS): $(STOP_BUILD)/stamps/views.done $(STOP_BUILD)/stamps/sdc_views.do
 
 # Sign-off of the stop on its final layout
 stop-signoff: $(STOP_FINAL_GDS) $(STOP_BUILD)/stamps/views.done $(STOP_BUILD)/stamps/sdc_views.done
-	signoff run signoff/hwq_stop.toml -j $(STOP_THREADS) --out build/signoff/hwq_stop
+	signoff run signoff/hwq_stop.toml -j $(STOP_THREADS) $(SIGNOFF_RECORD) --out build/signoff/hwq_stop
 
 # CI: through global placement, then constraints in every mode, macros,
 # supplies, and the floorplan and scan targets

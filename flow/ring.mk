@@ -177,7 +177,7 @@ ring-views: ring-final
 # Sign-off of the top on its final layout, alone on the machine by then
 RING_SIGNOFF_JOBS := 14
 ring-signoff: ring-final ring-views
-	signoff run signoff/hwq_ring.toml -j $(RING_SIGNOFF_JOBS) --out build/signoff/hwq_ring
+	signoff run signoff/hwq_ring.toml -j $(RING_SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/hwq_ring
 
 ring-clean:
 	rm -rf $(RING_BUILD)/orfs $(RING_BUILD)/synth $(RING_BUILD)/logs $(RING_BUILD)/reports $(RING_BUILD)/*.odb $(RING_BUILD)/*.hash \

@@ -76,7 +76,8 @@ equivalence runs, and ends with a line `N passed, N failed`.
 LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) and the pin
 orders, none of them committed. `make signoff` builds both levels, runs
 `signoff` at each and the project's own checks (`scripts/own_checks.sh`); it
-takes hours and runs outside CI. Each stage saves a database and runs again
+takes hours and runs outside CI. `make signoff SIGNOFF_RECORD=--record` also
+writes each level's sign-off figures to runs/signoff.csv. Each stage saves a database and runs again
 only when the content of its inputs changes, at a fixed thread count (the
 stop 8, the top 4, the top's routing stages 12). `make model` runs the Murphi
 protocol models and installs Debian's `rumur`. The integration notes
