@@ -4,7 +4,8 @@
 # stand apart from those commands.
 
 # Setup by sizing alone, in the MBIST mode too (bist_mode free, as in the tree and global route stages). A
-# buffer's new nets have no parasitics in the SPEF, so a buffer placed here would be timed on a free wire: the
+# buffer's new nets have no parasitics in the SPEF, so a buffer placed here would be timed on an estimate at
+# best (the route ECO loads one, flow/ring/route_eco.tcl) and on a free wire in the route fix: the
 # ninth pass's route ECO put a BUFx2 on 167 um of wire (37.4 fF, 249 ps of slew into u_cfg_bus.stop_select[2]),
 # and setup then missed by 195.8 ps at sign-off (runs/ring_pass9.rst).
 #

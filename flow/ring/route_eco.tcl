@@ -42,6 +42,16 @@ foreach name $ripped {
 source [file join [file dirname [info script]] nets.tcl]
 puts "ring route eco: [rename_instance_nets] nets renamed"
 
+# Every net that a repair below adds or changes is estimated from its placement, with the platform's wire RC,
+# before the next decision, and the extracted parasitics read after the estimate replace it on every net that
+# the repairs leave alone. Without an estimate loaded the resizer had no source for a changed net ("no estimated
+# parasitics", EST-0027): it timed a new net as a free wire, and a load pin moved onto a new buffer as if it sat
+# at its driver. On the stop's routed database, a BUFx2 inserted at the far end of a 135 um net read 33.6 ps
+# that way and 93.2 ps with the estimate, while repair_design and repair_timing -hold left the extracted
+# parasitics of the nets they did not touch unchanged in both (scripts/probe/estimate_first.tcl).
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
 # Parasitics of the routed wires, extracted in a session of their own (flow/ring/route_eco_extract.tcl)
 set spef $::env(RING_SPEF)
 if {![file exists $spef]} {
@@ -65,8 +75,6 @@ set_global_routing_layer_adjustment M7 0.10
 global_route -start_incremental
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
-# The resizer sizes the wires of its own buffers by the platform's estimates
-source $platform/setRC.tcl
 
 source [file join [file dirname [info script]] eco.tcl]
 set before [dict create]
@@ -75,9 +83,9 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Slew first, then setup by sizing alone (flow/ring/eco.tcl), then hold. The slew and hold buffers add nets that
-# the extraction does not hold: setup is timed on them as free wires here, which the route fix stage mends once
-# they are routed and extracted, and hold as fast ones, which errs on the safe side.
+# Slew first, then setup by sizing alone (flow/ring/eco.tcl), then hold. The slew and hold buffers' nets are
+# timed on their placement estimates here, and the route fix stage extracts them once they are routed and
+# sizes again.
 #
 # Slew: no stage before this one saw the routed wires, and the sixth and eighth passes left 159 and 178 pins
 # over the 320 ps limit at the slow corner (worst 482.5 and 569.2 ps). The test inputs are free here, as in the
