@@ -285,8 +285,32 @@ foreach {name x_low y_low x_high y_high patterns} $fences {
   if {$members == 0} {
     error "ring: fence $name matches no instance"
   }
-  puts [format "ring: fence %s from (%.0f, %.0f) to (%.0f, %.0f) um holds %d instances" \
-    $name $x_low $y_low $x_high $y_high $members]
+  # A register's own input gate joins its fence. Synthesis folds each return stage's synchronous reset into one
+  # gate ahead of every register's D pin, and flattening leaves that gate without the stage's name, so it stood
+  # outside every fence: the placer put return1's 160 reset gates east of the return0 fence, next to their
+  # inputs, and their outputs crossed the fence's east edge a second time on their way west (563 strip nets
+  # across x = 740.7 um against about 440 on either side), and the global route overflowed in that column
+  # (runs/ring_pass14.rst). A gate joins when it drives only that D pin and no group holds it yet.
+  set gates 0
+  foreach inst [$group getInsts] {
+    set d_pin [$inst findITerm D]
+    if {$d_pin eq "NULL" || [set d_net [$d_pin getNet]] eq "NULL"} {
+      continue
+    }
+    set driver [$d_net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$d_net getITerms]] != 2 || [llength [$d_net getBTerms]] != 0} {
+      continue
+    }
+    set gate [$driver getInst]
+    if {[$gate getGroup] ne "NULL" || [[$gate getMaster] isSequential] || [[$gate getMaster] isBlock]} {
+      continue
+    }
+    $group addInst $gate
+    incr gates
+  }
+  set members [expr {$members + $gates}]
+  puts [format "ring: fence %s from (%.0f, %.0f) to (%.0f, %.0f) um holds %d instances, %d of them input gates" \
+    $name $x_low $y_low $x_high $y_high $members $gates]
 }
 
 write_db $::env(RING_OUT)
