@@ -109,3 +109,4 @@ ring_pass13_probe_b2_grt,hwq_ring,global route and repair (probe),-8.1,-27.0,4.0
 stop_rebuild13,hwq_stop,rebuild from the committed sources (not finished),,,,,,,"make stop-final stop-views on an empty build folder, 8 threads, beside the top's probes, with the ECOs' client windows in one file (cf465b2): detailed route 10 iterations to 0 (17,283, 5,262, 5,289, 428, 73, 54, 37, 36, 36, 0) in 83 min; first ECO 430 hold buffers removed, 280 nets merged, 22 iterations to 0 (18,901, 5,930, 6,548, 795 ... 1, 0) in 2 h 26 min; second ECO extracted setup -12.9 ps and hold -10.3 ps, after repair +16.1 ps and +10.0 ps with 733 cells new or resized, the figures of the signed-off stop (runs/stop_eco6.rst); its reroute had not finished when the build was left"
 ring_pass13_probe_b_route,hwq_ring,detailed route (probe; stopped),,,,,5214,,"probe B's global route at 6 threads outside make, beside the stop's rebuild: 11,632 and 5,214 after 2 iterations (probe A as the twelfth pass's probe: 15,560 and 8,051); east block 4,659, NoC port corner 2,385 (A 4,883), 238 of them within 0.6 um of an M5 strap pair; stopped in its third iteration"
 ring_pass13_probe_b2_route,hwq_ring,detailed route (probe; stopped),,,,,1163,,"probe B2's global route (the flow of f3f47a5) at 7 threads outside make: 10,568, 3,537, 3,137 and 1,163 after 4 iterations; after the second iteration east block 2,964 (corner 381, the rest mostly at x = 1,080 to 1,105 um among the taller register columns), south strip 513; the ninth pass had 13,084, 3,805 and 3,218 after 3 iterations and converged; not routed to convergence"
+stop_rebuild14_signoff,hwq_stop,sign-off,9.0,,7.4,,0,11323,"the rebuild of stop_rebuild13 finished by make stop-final stop-views (its second ECO's reroute 19,008, 6,348, 6,516, 711, 244, 170, 158, 119, 82, 62, 14, 10, 10, 1, 0 in 15 iterations, about 1 h 30 min at 8 threads), then make signoff SIGNOFF_RECORD=--record at 0daec9d: SIGNOFF PASS, 28 passed (frozen, antenna, rebuilt, levels, faults, record not applicable); figures equal to the signed-off stop's, so runs/signoff.csv is unchanged"
