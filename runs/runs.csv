@@ -110,3 +110,8 @@ stop_rebuild13,hwq_stop,rebuild from the committed sources (not finished),,,,,,,
 ring_pass13_probe_b_route,hwq_ring,detailed route (probe; stopped),,,,,5214,,"probe B's global route at 6 threads outside make, beside the stop's rebuild: 11,632 and 5,214 after 2 iterations (probe A as the twelfth pass's probe: 15,560 and 8,051); east block 4,659, NoC port corner 2,385 (A 4,883), 238 of them within 0.6 um of an M5 strap pair; stopped in its third iteration"
 ring_pass13_probe_b2_route,hwq_ring,detailed route (probe; stopped),,,,,1163,,"probe B2's global route (the flow of f3f47a5) at 7 threads outside make: 10,568, 3,537, 3,137 and 1,163 after 4 iterations; after the second iteration east block 2,964 (corner 381, the rest mostly at x = 1,080 to 1,105 um among the taller register columns), south strip 513; the ninth pass had 13,084, 3,805 and 3,218 after 3 iterations and converged; not routed to convergence"
 stop_rebuild14_signoff,hwq_stop,sign-off,9.0,,7.4,,0,11323,"the rebuild of stop_rebuild13 finished by make stop-final stop-views (its second ECO's reroute 19,008, 6,348, 6,516, 711, 244, 170, 158, 119, 82, 62, 14, 10, 10, 1, 0 in 15 iterations, about 1 h 30 min at 8 threads), then make signoff SIGNOFF_RECORD=--record at 0daec9d: SIGNOFF PASS, 28 passed (frozen, antenna, rebuilt, levels, faults, record not applicable); figures equal to the signed-off stop's, so runs/signoff.csv is unchanged"
+ring_pass14_probe_grt,hwq_ring,global route (probe; failed),,,,40,,,"views written from the stop's first-ECO database, flow of 0daec9d, separate build: tree repair -116.2 ps and +6.4 ps with 269 NoC delay cells; global route overflow 40 (M6 29, M2 7, M4 4) in 15 gcells at x = 740.43 to 741.0 um, y = 5 to 15 um, the return0 fence's east edge, where return1's 160 reset gates stood east of the fence (563 strip nets across x = 740.7 um against about 440); a trial with M6's adjustment at 0 kept overflow and stopped with GRT-0183"
+ring_pass14_cts,hwq_ring,tree and tree repair,-172.4,-5108.0,0.7,,,,"make ring-signoff at 3b56a5c on the rebuilt stop's final views: placement -25.0 ps (ideal clocks), tree 1,558 s, tree repair 2,956 s from -337.6 ps (the gateway station's ring_out_flit registers, placed along the first leg once return0's input gates joined its fence); 255 NoC delay cells, all 132 NoC inputs meet hold"
+ring_pass14_grt,hwq_ring,global route and repair,-7.4,-16.8,2.6,0,,,"same run: before repair -36.8 ps and +0.4 ps; 860 s; strip nets across x = 740.7 um 467 (563 before the fence change)"
+ring_pass14_route,hwq_ring,detailed route,,,,,0,,"same run, 12 threads: 9,388, 2,444, 2,115, 374, 215, 99, 31, 29, 1, 0 in 10 iterations, 6,751 s; no violation left at x = 1,113 um"
+ring_pass14_route_eco,hwq_ring,route ECO (not finished),-35.2,-200.9,10.0,,,,"same run: 0 router violations to mend; extracted -140.6 ps and -4.9 ps; after repair with the placement estimate loaded first -35.2 ps and +10.0 ps, 0 slew pins, 293 cells new or resized, 589 nets rerouted; DRT-1231 at u_gateway.u_station.ring_out_flit[84] SE, retry on its 5 nets, 7,787 violations after the restart's first iteration when the session ended"

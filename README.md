@@ -11,21 +11,16 @@ the register port. The target is ASAP7 at 1.0 GHz at the slow corner (SS,
 ![The routed top of the ninth pass with the signed-off stop's layout in each of the eight stops, drawn to scale in two halves: stops 0 to 3 and the west column above, stops 4 to 7 and the east block below. Each stop holds eight fakeregfile_128x64 macros; shading shows cell density, and the top's signal and clock wires are drawn over it (scripts/ring_png.py).](runs/hwq_ring.png)
 
 **Status: not signed off, and release 1.0 has not been made.** The stop is
-signed off (SIGNOFF PASS, 26 checks, runs/stop_eco6.rst). The top's latest
-full sign-off is the ninth pass, built on an earlier stop: SIGNOFF FAIL with
-22 checks passing (runs/ring_pass9.rst). The twelfth pass's flow adds a north
-band of client port buffers, clocks held to M5 to M7, a reset trunk and a
-post-route repair that sizes first. It has been judged at global route only:
-+0.2 ps setup and +5.6 ps hold on the signed-off stop with the band's first
-version, and a probe of the final version on black-box stops
-(runs/ring_pass12.rst). The thirteenth pass keeps cells from under the
-power straps' via stacks in the NoC port corner, gives each NoC input a delay
-cell for its hold and the stops' scan nets repeater chains; on a black-box
-probe its global route gives -8.1 ps setup and +4.0 ps hold with 99 hold
-buffers in the corner, where the twelfth pass's probe had 698
-(runs/ring_pass13.rst). The top's detailed route on the rebuilt stop and its
-sign-off have not been run. Every miss stands in `signoff/pending` with its
-figure and cause.
+signed off (SIGNOFF PASS, runs/stop_eco6.rst), and its rebuild from the
+committed sources signed off again with 28 checks and the same figures. The
+top's latest full sign-off is the ninth pass, on an earlier stop: SIGNOFF FAIL
+with 22 checks passing (runs/ring_pass9.rst). The fourteenth pass built the
+top on the rebuilt stop's views through its detailed route: global route
+-7.4 ps setup and +2.6 ps hold with no overflow, and a detailed route that
+converged to 0 violations in 10 iterations, with none left in the NoC port
+corner. Its route ECO, route fix, final stage and sign-off have not run
+(runs/ring_pass14.rst). Every miss of the ninth pass stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -106,12 +101,13 @@ Icarus Verilog, KLayout and, for the protocol models, rumur.
   nets with the least slack layers by resistance at global route; the RTL
   alternative, capturing the answer where the two chains join, has not been
   taken.
-- **Router corner at x = 1,113 um.** Every top route since the sixth pass has
-  left its last violations there, among the NoC input hold buffers under the
-  power straps' via stacks. The thirteenth pass's flow keeps cells from under
-  the stacks and meets the NoC inputs' hold with delay cells (99 hold buffers
-  in the corner against 698 on the probes), judged through global route and
-  the first detailed-route iterations of a probe only (runs/ring_pass13.rst).
+- **Router corner at x = 1,113 um.** The fourteenth pass's detailed route
+  left no violation there (0 in 10 iterations); the route ECO's router still
+  stopped once with DRT-1231, so its retry stays (runs/ring_pass14.rst).
+- **Gateway station registers along the first return leg.** With return0's
+  input gates in its fence, the placer drew the gateway's `ring_out_flit`
+  registers out to x = 743 um (-337.6 ps at the tree stage, repaired to
+  -7.4 ps at global route); they need an anchor in the east block.
 - **NoC input setup.** The per-input delay cells leave the NoC inputs -8.1 ps
   of setup at the probe's global route; the detailed route and the route ECO
   decide it.
