@@ -241,7 +241,12 @@ puts [format "ring: %d south pins from x = %.3f to %.3f um" [llength $south_pins
 # the strip's end, so that the command register's inputs all come from there: left free, placement put the
 # address and element registers by the command register and the state register 450 um east of them, and the core
 # reset reached the command register through that split controller three times across the strip (-727 ps in
-# mbist, runs/ring_route.rst). Repair buffers join no group, so they stay free along the strip.
+# mbist, runs/ring_route.rst). The gateway station's output register, which feeds the first return stage, stands
+# at the east block's west edge beside stop 7's ring_out_flit pins, at their heights, as the last stage stands
+# beside stop 0's ring_in_flit: left free, placement spread its 160 bits from x = 644 to 1,103 um along the first
+# leg, once the first return stage's input gates sat in that stage's fence, and the path from stop 7 through the
+# gateway's merge logic into those bits read -337.6 ps before the tree repair (runs/ring_pass14.rst). Repair
+# buffers join no group, so they stay free along the strip.
 set ring_low 1e9
 set ring_high 0
 foreach mterm [$stop_master getMTerms] {
@@ -255,15 +260,17 @@ set gateway_x [expr {$die_width - $east_block / 2}]
 set leg [expr {($gateway_x - $west_column) / 3}]
 set broadcast_x [expr {$west_column + (7 * $stop_pitch + $stop_width) / 2}]
 set fences [list \
-  return0 [expr {$gateway_x - $leg - 6}] $core_margin [expr {$gateway_x - $leg + 6}] $strip_top {u_return0.*} \
-  return1 [expr {$gateway_x - 2 * $leg - 6}] $core_margin [expr {$gateway_x - 2 * $leg + 6}] $strip_top {u_return1.*} \
+  return0 [expr {$gateway_x - $leg - 6}] $core_margin [expr {$gateway_x - $leg + 6}] $strip_top {u_return0.*} 0 \
+  return1 [expr {$gateway_x - 2 * $leg - 6}] $core_margin [expr {$gateway_x - 2 * $leg + 6}] $strip_top {u_return1.*} 1 \
   return2 $core_margin [expr {$south_strip + $ring_low}] [expr {$west_column - 2.0}] [expr {$south_strip + $ring_high}] \
-    {u_return2.*} \
-  broadcast [expr {$broadcast_x - 3}] $core_margin [expr {$broadcast_x + 3}] $strip_top {u_mbist.bist_cmd_*} \
-  mbist [expr {$keepout_east / double($dbu) + 2}] 6.0 [expr {$keepout_east / double($dbu) + 14}] $strip_top {u_mbist.*}]
+    {u_return2.*} 1 \
+  broadcast [expr {$broadcast_x - 3}] $core_margin [expr {$broadcast_x + 3}] $strip_top {u_mbist.bist_cmd_*} 1 \
+  mbist [expr {$keepout_east / double($dbu) + 2}] 6.0 [expr {$keepout_east / double($dbu) + 14}] $strip_top {u_mbist.*} 1 \
+  station [expr {$keepout_east / double($dbu) + 2}] [expr {$south_strip + $ring_low}] \
+    [expr {$keepout_east / double($dbu) + 12}] [expr {$south_strip + $ring_high}] {u_gateway.u_station.ring_out_flit*} 1]
 puts [format "ring: return legs of %.0f um" $leg]
 
-foreach {name x_low y_low x_high y_high patterns} $fences {
+foreach {name x_low y_low x_high y_high patterns take_gates} $fences {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
@@ -290,9 +297,13 @@ foreach {name x_low y_low x_high y_high patterns} $fences {
   # outside every fence: the placer put return1's 160 reset gates east of the return0 fence, next to their
   # inputs, and their outputs crossed the fence's east edge a second time on their way west (563 strip nets
   # across x = 740.7 um against about 440 on either side), and the global route overflowed in that column
-  # (runs/ring_pass14.rst). A gate joins when it drives only that D pin and no group holds it yet.
+  # (runs/ring_pass14.rst). A gate joins when it drives only that D pin and no group holds it yet. The first
+  # return stage's gates stay free: they take the gateway station's registers, which stand 340 um east in their
+  # own fence, and inside the stage's fence they pulled against the stage's registers, so that global placement
+  # stalled at 18% overflow in both return fences and diverged (GPL-0305). Left free, they sit on the leg, and
+  # their wires cross the fence's edge once.
   set gates 0
-  foreach inst [$group getInsts] {
+  foreach inst [expr {$take_gates ? [$group getInsts] : {}}] {
     set d_pin [$inst findITerm D]
     if {$d_pin eq "NULL" || [set d_net [$d_pin getNet]] eq "NULL"} {
       continue
