@@ -115,3 +115,9 @@ ring_pass14_cts,hwq_ring,tree and tree repair,-172.4,-5108.0,0.7,,,,"make ring-s
 ring_pass14_grt,hwq_ring,global route and repair,-7.4,-16.8,2.6,0,,,"same run: before repair -36.8 ps and +0.4 ps; 860 s; strip nets across x = 740.7 um 467 (563 before the fence change)"
 ring_pass14_route,hwq_ring,detailed route,,,,,0,,"same run, 12 threads: 9,388, 2,444, 2,115, 374, 215, 99, 31, 29, 1, 0 in 10 iterations, 6,751 s; no violation left at x = 1,113 um"
 ring_pass14_route_eco,hwq_ring,route ECO (not finished),-35.2,-200.9,10.0,,,,"same run: 0 router violations to mend; extracted -140.6 ps and -4.9 ps; after repair with the placement estimate loaded first -35.2 ps and +10.0 ps, 0 slew pins, 293 cells new or resized, 589 nets rerouted; DRT-1231 at u_gateway.u_station.ring_out_flit[84] SE, retry on its 5 nets, 7,787 violations after the restart's first iteration when the session ended"
+ring_pass15_route_eco,hwq_ring,route ECO,-35.2,-200.9,10.0,,1727,,"make ring-signoff SIGNOFF_RECORD=--record at d6817dc from the fourteenth pass's routed database, 12 threads: repair as in the fourteenth pass (extracted -140.6 / -4.9 ps; 237 new and 56 resized cells, 589 nets); DRT-1231 at u_gateway.u_station.ring_out_flit[84] SE, then 7,787, 1,859 and DRT-1231 at u_gateway.u_egress.g_entry[4].entry_q[114] SE; third start 8,639, 2,658, 2,516, 1,784, 1,740, then 1,727 for 25 iterations of 0 s; 9,957 s; 756 markers name only untouched clock nets (scripts/probe/eco_markers.py)"
+ring_pass15_route_fix,hwq_ring,route fix (failed),-33.3,-108.6,2.8,,,,"same run: extracted -55.8 ps (TNS -749.4), +5.8 ps, 2 slew pins; 534 signal nets named in the 1,727 markers; sizing 16 cells, worst u_gateway.u_station.ring_out_flit[132] D; incremental global route GRT-0116, so final, views, sign-off and project checks did not run"
+ring_pass15_station_place_a,hwq_ring,placement (probe; failed),,,,,,,"separate build, station fence with return0's input gates in return0's fence: global placement stalled at 18% overflow in the return0 and return1 fences and diverged at iteration 2,560 (GPL-0305)"
+ring_pass15_station_place,hwq_ring,placement (probe),-122.8,-823.7,-21.7,,,,"separate build, station fence, return0's input gates free, 4 threads, 999 s: worst stop 2 cfg_rsp_valid into u_cfg_bus.req_wdata[30]; client inputs -25.0 ps; station bits at x = 1,076.0 to 1,084.3 um"
+ring_pass15_station_cts,hwq_ring,tree and tree repair (probe),-218.8,-4218.9,5.9,,,,"same build: tree 1,845 s, repair 510 s from -287.5 / -209.0 ps; 268 NoC delay cells, 131 of 132 NoC inputs meet hold by them; worst the configuration answer chain"
+ring_pass15_station_grt,hwq_ring,global route and repair (probe),-16.5,-34.8,5.3,0,,,same build: before repair -32.2 / -6.5 ps; 758 s; six NoC data inputs miss (noc_in_data[75] into u_gateway.in_data[75]); no station or answer-chain endpoint misses; its detailed route was started at 12 threads
