@@ -114,3 +114,21 @@ proc eco_detailed_route {stage report} {
       [llength $cells] cells lose their wires, and the router starts again (attempt [expr {$attempts + 1}])"
   }
 }
+
+# Before the router runs again, every routed signal and clock net loses its wires, and the router routes the
+# whole design from the guides, as the detailed route stage does. Started on a routed database, where the nets
+# that no change touched kept their wires, the router of the fourteenth build's route ECO ran every iteration
+# over the whole design all the same (a first iteration of about 20 minutes), and after its fifth it made no
+# change: 1,727 violations stood for 25 iterations of 0 s, 756 of them on clock nets that no change had touched
+# and that the detailed route had left clean (runs/ring_pass15.rst); the ninth pass's ended at 1,650 the same
+# way. The detailed route stage, from the guides alone, converged to 0 in 10 iterations on the same build.
+proc eco_clear_wires {stage} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "ring $stage: $cleared routed nets lose their wires, and the router routes the design from the guides"
+}

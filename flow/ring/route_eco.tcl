@@ -1,7 +1,6 @@
 # Post-route ECO of the ring top, on the detailed route's database. Setup (by sizing), hold and slew are
-# repaired on the extracted wires of both corners; every net on a new or changed cell, and every net named in
-# one of the router's remaining violations, loses its wires; and the router runs again. On a routed database it starts
-# from the wires that it finds and routes the nets that have none.
+# repaired on the extracted wires of both corners; if a cell is new or changed, or the router left a violation,
+# every routed net loses its wires and the router routes the design again from the guides (flow/ring/eco.tcl).
 #
 # The sixth pass ended its 29 router iterations with two violations (an M4 spacing and an M6 short to the power
 # via stacks among the NoC register columns, runs/ring_pass6.rst), and the eighth two more at the same x. No
@@ -133,8 +132,9 @@ puts "ring route eco: [llength $changed] cells new or resized"
 global_route -end_incremental -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file $reports/route_eco_congestion.rpt
 
-# The nets at the router's violations, and every signal net on a new or changed cell, lose their wires. The
-# incremental global route above gave the changed nets their guides; the others keep theirs.
+# The nets at the router's violations and every signal net on a new or changed cell are counted. The
+# incremental global route above gave the changed nets their guides; the others keep theirs. If there is any,
+# every routed net loses its wires and the router routes the design from the guides (flow/ring/eco.tcl).
 foreach name $changed {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -143,12 +143,7 @@ foreach name $changed {
     }
   }
 }
-puts "ring route eco: [llength $ripped_nets] nets to route again"
-foreach net $ripped_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+puts "ring route eco: [llength $ripped_nets] nets changed or named in a violation"
 
 # The router's settings of flow/ring/detail_route.tcl
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -156,6 +151,7 @@ if {[llength $ripped_nets] == 0} {
   puts "ring route eco: nothing to route again"
   close [open $reports/route_eco_drc.rpt w]
 } else {
+  eco_clear_wires "route eco"
   eco_detailed_route "route eco" $reports/route_eco_drc.rpt
 }
 write_db $::env(RING_OUT)

@@ -1,6 +1,7 @@
 # Last round of the top on its routed wires: the route ECO's buffers are extracted with everything else, setup
-# is repaired by sizing alone, and the nets of the resized cells and those named in the route ECO's remaining
-# violations lose their wires and are routed again. No net is added, so no decision here times a free wire.
+# is repaired by sizing alone, and if a cell was resized or the route ECO's router left a violation, every routed
+# net loses its wires and the router routes the design again from the guides (flow/ring/eco.tcl). No net is
+# added, so no decision here times a free wire.
 #
 # The reroute alone closed the eighth pass's first route ECO's two violations (420, 372, 365, 23 ... 0 in 12
 # iterations, runs/ring_pass8.rst), and the route ECO with repair left two at the same place in a trial
@@ -73,17 +74,13 @@ foreach name $changed {
     }
   }
 }
-puts "ring route fix: [llength $ripped_nets] nets to route again"
+puts "ring route fix: [llength $ripped_nets] nets changed or named in a violation"
 if {[llength $ripped_nets] == 0} {
   close [open $reports/route_fix_drc.rpt w]
   write_db $::env(RING_OUT)
   return
 }
-foreach net $ripped_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+eco_clear_wires "route fix"
 
 eco_detailed_route "route fix" $reports/route_fix_drc.rpt
 write_db $::env(RING_OUT)
