@@ -15,12 +15,14 @@ signed off (SIGNOFF PASS, runs/stop_eco6.rst), and its rebuild from the
 committed sources signed off again with 28 checks and the same figures. The
 top's latest full sign-off is the ninth pass, on an earlier stop: SIGNOFF FAIL
 with 22 checks passing (runs/ring_pass9.rst). The fourteenth pass built the
-top on the rebuilt stop's views through its detailed route: global route
--7.4 ps setup and +2.6 ps hold with no overflow, and a detailed route that
-converged to 0 violations in 10 iterations, with none left in the NoC port
-corner. Its route ECO, route fix, final stage and sign-off have not run
-(runs/ring_pass14.rst). Every miss of the ninth pass stands in
-`signoff/pending` with its figure and cause.
+top on the rebuilt stop's views through a detailed route that converged to 0
+violations (runs/ring_pass14.rst); in the fifteenth its route ECO's router
+stalled at 1,727 violations and the route fix stopped with GRT-0116, so no top
+sign-off ran (runs/ring_pass15.rst). The flow now fences the gateway station's
+output register (global route -16.5 ps setup, +5.3 ps hold, no overflow on a
+probe) and routes the whole design again from the guides after each post-route
+repair; neither has yet run through sign-off. Every miss of the ninth pass
+stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -88,10 +90,12 @@ Icarus Verilog, KLayout and, for the protocol models, rumur.
 
 ## Open items
 
-- **The top is not signed off.** The twelfth pass has yet to run its
-  detailed route, route ECO, route fix and sign-off. Its global route met
-  setup and hold with the clocks on M5 to M7 on the band's first version
-  (runs/ring_pass12.rst).
+- **The top is not signed off.** The build with the station's fence has
+  reached global route; its detailed route, route ECO (the first with the
+  whole design routed again from the guides), route fix, final stage and
+  sign-off are open (runs/ring_pass15.rst). The route fix's incremental
+  global route stopped with GRT-0116 on the fourteenth build; its cause is
+  not known.
 - **Client window.** The stop's budget leaves the top no share of the 400 ps
   client window, so the north band's buffer (about 25 ps, 46 ps at
   `client_rsp_ready`) comes out of the stop's margin (53.3 ps at
@@ -103,17 +107,14 @@ Icarus Verilog, KLayout and, for the protocol models, rumur.
   taken.
 - **Router corner at x = 1,113 um.** The fourteenth pass's detailed route
   left no violation there (0 in 10 iterations); the route ECO's router still
-  stopped once with DRT-1231, so its retry stays (runs/ring_pass14.rst).
-- **Gateway station registers along the first return leg.** With return0's
-  input gates in its fence, the placer drew the gateway's `ring_out_flit`
-  registers out to x = 743 um (-337.6 ps at the tree stage, repaired to
-  -7.4 ps at global route); they need an anchor in the east block.
-- **NoC input setup.** The per-input delay cells leave the NoC inputs -8.1 ps
-  of setup at the probe's global route; the detailed route and the route ECO
-  decide it.
+  stopped twice with DRT-1231 in the gateway, so its retry stays
+  (runs/ring_pass15.rst).
+- **NoC input setup.** The six NoC data inputs that miss at the station
+  build's global route (worst -16.5 ps) pass an HB4xp67 port buffer and two
+  hold cells that are sized for hold alone.
 - **Parasitics** at the top read the 2,184 abutted client nets as
   unannotated (a `tool:` row in the ninth pass); with the band every client
-  net has a wire, so the row is to be tried again on the twelfth pass.
+  net has a wire, so the row is to be tried again at the next top sign-off.
 - The stop's second ECO repairs setup by sizing alone (RSZ-0074 on its
   buffering).
 - The integration notes still give the ninth pass's figures.
