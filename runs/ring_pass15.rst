@@ -130,6 +130,16 @@ worst at -35.2 ps and the route fix's at -33.3 ps, no longer miss. The
 detailed route of this build was started at 12 threads; it and every later
 stage are open.
 
+Flow changes of this pass
+-------------------------
+
+- c7e760d: the station's fence, with return0's input gates free (above).
+- 4a537bf: the route ECO and the route fix, whenever anything is to be
+  routed again, take the wires of every routed signal and clock net and let
+  the router route the design from the guides, as the detailed route stage
+  does. The station build's route ECO is its first run; no figure of it
+  stands yet.
+
 Open
 ----
 
