@@ -82,6 +82,41 @@ The worst endpoint after both repairs is a bit of the gateway station's
 output register, which this build placed along the first return leg
 (runs/ring_pass14.rst). The next section moves it.
 
+Flat timing on the route ECO's database (probe)
+-----------------------------------------------
+
+The top has no final netlist in this pass, so the project's flat timing
+(``scripts/flat_timing.tcl``) ran on a netlist written from the route ECO's
+database (``route_eco.odb``, tap cells left out, the same net names as its
+extraction) with the route fix's extraction of that database
+(``route_fix.spef``, the kit's one extraction corner, read at both corners),
+and the stop's sign-off netlist with its slow and fast SPEF from its views.
+The router's 1,727 markers stand in that database, so every figure here is a
+probe's. Only func ran; mbist and shift did not.
+
+- Slow: setup -57.2 ps at 315 endpoints (TNS -6,078.7 ps), hold +6.3 ps.
+  Worst: u_stop7's ``ring_out_flit[156]`` into
+  ``u_gateway.u_station.ring_out_flit[134]`` (then -56.5 and -55.5 ps into
+  other bits of the station).
+- Slow, next: the client inputs ``client_rd_valid`` into each stop's
+  ``u_client_port.credits``, -50.2 ps at stops 5 and 6, -45.9 ps at stop 1,
+  -45.3 ps at stop 4. The worst path into each stop reads -23.9 ps (stop 2)
+  to -50.2 ps. The client window open item is thereby decided against the
+  plan: the stop's margin does not cover the north band's buffer and wire.
+- Fast: setup +219.5 ps, hold +7.4 ps (worst inside stop 4,
+  ``head_data[14]`` into ``spare_data[14]`` SI); into the stops at least
+  +10.9 ps (stop 7). The ninth pass missed hold by -36.9 ps there.
+- The configuration answer chain (finding 2), by
+  ``scripts/probe/answer_chain.tcl`` with the same inputs: stop 0 -25.8 ps
+  (``cfg_rsp_rdata[1]`` into ``u_cfg_bus.req_wdata[1]``: about 980 ps of
+  chain and repeaters, the answer registers' clock at 1,099.4 ps against
+  1,068.9 ps at stop 0's register); stops 1 to 7 from +30.1 to +316.6 ps.
+  The ninth pass read -183.2 ps flat on the same path. The layout's way (the
+  answer registers' late clock group and the strip's repeaters) has brought it
+  to -25.8 ps on this probe; the RTL's way, an RTL change after freeze with
+  its interface, bench and review, was not taken while the layout's way stands
+  this close. Finding 2 stays open until a final database shows it met.
+
 The gateway station's fence
 ---------------------------
 
@@ -148,6 +183,7 @@ Open
   views, sign-off and project checks.
 - The NoC data inputs' setup at global route (-16.5 ps): their hold cells are
   sized for hold alone.
-- The configuration answer chain (finding 2) has no flat figure yet.
+- The configuration answer chain (finding 2): -25.8 ps flat on the probe.
+- The client inputs into the stops: up to -50.2 ps flat on the probe.
 - signoff/pending still gives the ninth pass's figures, the top's latest
   sign-off.
