@@ -98,13 +98,15 @@ Icarus Verilog, KLayout and, for the protocol models, rumur.
   not known.
 - **Client window.** The stop's budget leaves the top no share of the 400 ps
   client window, so the north band's buffer (about 25 ps, 46 ps at
-  `client_rsp_ready`) comes out of the stop's margin (53.3 ps at
-  `client_rd_valid`). Flat timing decides whether it holds.
-- **Stop 0's configuration answers** cross about 1,000 um in one cycle
-  (-183.2 ps flat in the ninth pass). The twelfth pass gives the tenth of the
-  nets with the least slack layers by resistance at global route; the RTL
-  alternative, capturing the answer where the two chains join, has not been
-  taken.
+  `client_rsp_ready`) comes out of the stop's margin. Flat timing on the
+  fifteenth pass's probe decided it against the plan: `client_rd_valid` into
+  the stops' credit registers misses by up to 50.2 ps at the slow corner
+  (runs/ring_pass15.rst).
+- **Stop 0's configuration answers** cross about 1,000 um in one cycle. The
+  answer registers' late clock group and the strip's repeaters brought the
+  path from -183.2 ps flat (ninth pass) to -25.8 ps on the fifteenth pass's
+  probe; the RTL alternative, capturing the answer where the two chains join,
+  has not been taken.
 - **Router corner at x = 1,113 um.** The fourteenth pass's detailed route
   left no violation there (0 in 10 iterations); the route ECO's router still
   stopped twice with DRT-1231 in the gateway, so its retry stays
