@@ -102,7 +102,17 @@ probe's. Only func ran; mbist and shift did not.
   ``u_client_port.credits``, -50.2 ps at stops 5 and 6, -45.9 ps at stop 1,
   -45.3 ps at stop 4. The worst path into each stop reads -23.9 ps (stop 2)
   to -50.2 ps. The client window open item is thereby decided against the
-  plan: the stop's margin does not cover the north band's buffer and wire.
+  plan. The full path (``scripts/probe/flat_path.tcl``, ``client_rd_valid[5]``)
+  shows where it goes: the input delay's 400 ps start from the clock arrival
+  of the register that ``at_mean_arrival`` chose (``u_stop2/write_data[40]``),
+  which enters as the input's source latency, late-derated at 1,030.7 ps (the
+  same pin reads 909.4 ps early-derated on the hold check), while the capturing
+  register ``u_stop5/u_client_port.credits[1]`` is timed early-derated at
+  923.7 ps, and the report credits 0.0 ps of reconvergence pessimism although
+  both clock paths share the trunk to ``clktrunk_a``. About 100 ps of the miss
+  is thus the derate of a 900 ps clock path on both sides; the port buffer
+  takes 23.9 ps and the stop's own path, with nine BUFx2 hold buffers of its
+  client window, about 455 ps.
 - Fast: setup +219.5 ps, hold +7.4 ps (worst inside stop 4,
   ``head_data[14]`` into ``spare_data[14]`` SI); into the stops at least
   +10.9 ps (stop 7). The ninth pass missed hold by -36.9 ps there.
