@@ -100,7 +100,9 @@ Icarus Verilog, KLayout and, for the protocol models, rumur.
   client window, so the north band's buffer (about 25 ps, 46 ps at
   `client_rsp_ready`) comes out of the stop's margin. Flat timing on the
   fifteenth pass's probe decided it against the plan: `client_rd_valid` into
-  the stops' credit registers misses by up to 50.2 ps at the slow corner
+  the stops' credit registers misses by up to 50.2 ps at the slow corner,
+  about 100 ps of it the derate of the reference register's and the capturing
+  register's 900 ps clock paths, which get no reconvergence credit
   (runs/ring_pass15.rst).
 - **Stop 0's configuration answers** cross about 1,000 um in one cycle. The
   answer registers' late clock group and the strip's repeaters brought the
