@@ -196,9 +196,9 @@ Open
 - The configuration answer chain (finding 2): -25.8 ps flat on the probe.
 - The client inputs into the stops: up to -50.2 ps flat on the probe, about
   100 ps of it derate on the clock paths. The ways left are a shorter clock
-  insertion at the top (the trunk reaches the stops' taps after 670 to
-  780 ps at the slow corner) or a later clock at the stops' client registers
+  insertion at the top (on the client path above, the trunk reaches stop 5's
+  tap at 671.7 ps early-derated and stop 2's at 775.5 ps late-derated) or a later clock at the stops' client registers
   within their hold window (flat hold into the stops at the fast corner keeps
-  +10.9 to +42.4 ps on the probe); neither was tried.
+  +10.9 to +46.6 ps on the probe); neither was tried.
 - signoff/pending still gives the ninth pass's figures, the top's latest
   sign-off.
