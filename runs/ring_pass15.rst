@@ -197,8 +197,8 @@ Open
 - The client inputs into the stops: up to -50.2 ps flat on the probe, about
   100 ps of it derate on the clock paths. The ways left are a shorter clock
   insertion at the top (on the client path above, the trunk reaches stop 5's
-  tap at 671.7 ps early-derated and stop 2's at 775.5 ps late-derated) or a later clock at the stops' client registers
-  within their hold window (flat hold into the stops at the fast corner keeps
+  tap at 671.7 ps early-derated and stop 2's at 775.5 ps late-derated) or a
+  later clock at the stops' client registers within their hold window (flat hold into the stops at the fast corner keeps
   +10.9 to +46.6 ps on the probe); neither was tried.
 - signoff/pending still gives the ninth pass's figures, the top's latest
   sign-off.
