@@ -171,9 +171,30 @@ global route, after repair      -16.5 ps    -34.8       +5.3 ps    0
 
 Against the fourteenth pass at global route (-7.4 ps, the answer chain), the
 worst is 9.1 ps lower, and the station's bits, which were the route ECO's
-worst at -35.2 ps and the route fix's at -33.3 ps, no longer miss. The
-detailed route of this build was started at 12 threads; it and every later
-stage are open.
+worst at -35.2 ps and the route fix's at -33.3 ps, no longer miss.
+
+The build went on with the flow of this pass (``make ring-route`` in the
+separate build, 12 threads for the routing stages):
+
+- Detailed route: 9,176, 2,252, 1,993, 243, 100, 71, 51, 51, 25, 12, 3, 3
+  and 0 violations in 13 iterations, 8,294 s. Iterations 5 to 7 ran on
+  about one thread each (CPU time close to elapsed time), so their
+  violations stood in one region; where was not recorded.
+- Route ECO: extracted setup -207.3 ps and hold -2.6 ps; after its repair
+  -184.7 ps (TNS -2,160.7 ps, 48 endpoints) and +9.2 ps, 2 pins over the slew
+  limit, 313 cells new or resized, 560 nets changed or named. The worst is
+  the configuration answer chain again (``u_cfg_bus.req_wdata[30]``), which
+  met at global route: the extracted wires of the chain's 1 mm read far
+  slower than the global route's estimate, and the setup sizing took it only
+  from -187.1 to -184.7 ps. With the station's fence the configuration bus stands further
+  east (median x = 1,093.8 um against 949.9 um in the fourteenth pass), so
+  the chain is longer. Its full reroute from the guides (24,882 nets) was
+  running when this record was written; no figure of it stands.
+
+The station's fence closes its own path but moves the configuration bus, and
+the answer chain (finding 2) becomes the build's limit after the route: the
+layout's way does not hold on this build, which argues for the RTL's way
+(capturing the answer where the two chains join) in the next pass.
 
 Flow changes of this pass
 -------------------------
@@ -189,11 +210,14 @@ Open
 ----
 
 - The route ECO's router: a reroute that converges (see above).
-- The station build's detailed route, route ECO, route fix, final stage,
-  views, sign-off and project checks.
+- The station build's route ECO reroute, route fix, final stage, views,
+  sign-off and project checks; its answer chain at -184.7 ps after the route
+  ECO's repair.
 - The NoC data inputs' setup at global route (-16.5 ps): their hold cells are
   sized for hold alone.
-- The configuration answer chain (finding 2): -25.8 ps flat on the probe.
+- The configuration answer chain (finding 2): -25.8 ps flat on the
+  fourteenth build's probe, -184.7 ps after the station build's route ECO
+  repair.
 - The client inputs into the stops: up to -50.2 ps flat on the probe, about
   100 ps of it derate on the clock paths. The ways left are a shorter clock
   insertion at the top (on the client path above, the trunk reaches stop 5's

@@ -122,3 +122,5 @@ ring_pass15_station_place,hwq_ring,placement (probe),-122.8,-823.7,-21.7,,,,"sep
 ring_pass15_station_cts,hwq_ring,tree and tree repair (probe),-218.8,-4218.9,5.9,,,,"same build: tree 1,845 s, repair 510 s from -287.5 / -209.0 ps; 268 NoC delay cells, 131 of 132 NoC inputs meet hold by them; worst the configuration answer chain"
 ring_pass15_station_grt,hwq_ring,global route and repair (probe),-16.5,-34.8,5.3,0,,,same build: before repair -32.2 / -6.5 ps; 758 s; six NoC data inputs miss (noc_in_data[75] into u_gateway.in_data[75]); no station or answer-chain endpoint misses; its detailed route was started at 12 threads
 ring_pass15_flat_probe,both,flat timing on the route ECO's database (probe),-57.2,-6078.7,7.4,,1727,,"func only: slow setup -57.2 ps (315 endpoints; station bits, then client_rd_valid into the stops' credits at up to -50.2 ps), slow hold +6.3 ps, fast setup +219.5 ps and hold +7.4 ps; answer chain stop 0 -25.8 ps (scripts/probe/answer_chain.tcl); top netlist from route_eco.odb with route_fix.spef, the stop's sign-off netlist and view SPEF"
+ring_pass15_station_route,hwq_ring,detailed route (probe build),,,,,0,,"separate build with the flow of this pass, 12 threads: 9,176, 2,252, 1,993, 243, 100, 71, 51, 51, 25, 12, 3, 3, 0 in 13 iterations, 8,294 s"
+ring_pass15_station_route_eco,hwq_ring,route ECO repair (probe build; reroute not finished),-184.7,-2160.7,9.2,,,,"same build: extracted -207.3 / -2.6 ps; worst u_cfg_bus.req_wdata[30] (answer chain), 2 slew pins, 313 cells new or resized, 560 nets changed or named; full reroute of 24,882 nets from the guides started, no figure"

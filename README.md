@@ -19,9 +19,11 @@ top on the rebuilt stop's views through a detailed route that converged to 0
 violations (runs/ring_pass14.rst); in the fifteenth its route ECO's router
 stalled at 1,727 violations and the route fix stopped with GRT-0116, so no top
 sign-off ran (runs/ring_pass15.rst). The flow now fences the gateway station's
-output register (global route -16.5 ps setup, +5.3 ps hold, no overflow on a
-probe) and routes the whole design again from the guides after each post-route
-repair; neither has yet run through sign-off. Every miss of the ninth pass
+output register and routes the whole design again from the guides after each
+post-route repair. A build with both reached global route at -16.5 ps setup,
++5.3 ps hold and no overflow, and its detailed route converged to 0; its
+route ECO then read the configuration answer chain at -184.7 ps after repair,
+so that chain is the top's limit. Every miss of the ninth pass
 stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -91,9 +93,9 @@ Icarus Verilog, KLayout and, for the protocol models, rumur.
 ## Open items
 
 - **The top is not signed off.** The build with the station's fence has
-  reached global route; its detailed route, route ECO (the first with the
-  whole design routed again from the guides), route fix, final stage and
-  sign-off are open (runs/ring_pass15.rst). The route fix's incremental
+  routed to 0 violations; its route ECO's reroute (the first of the whole
+  design from the guides), route fix, final stage and sign-off are open
+  (runs/ring_pass15.rst). The route fix's incremental
   global route stopped with GRT-0116 on the fourteenth build; its cause is
   not known.
 - **Client window.** The stop's budget leaves the top no share of the 400 ps
@@ -107,7 +109,8 @@ Icarus Verilog, KLayout and, for the protocol models, rumur.
 - **Stop 0's configuration answers** cross about 1,000 um in one cycle. The
   answer registers' late clock group and the strip's repeaters brought the
   path from -183.2 ps flat (ninth pass) to -25.8 ps on the fifteenth pass's
-  probe; the RTL alternative, capturing the answer where the two chains join,
+  probe, but on the station build the route ECO reads it at -184.7 ps after
+  repair. The RTL alternative, capturing the answer where the two chains join,
   has not been taken.
 - **Router corner at x = 1,113 um.** The fourteenth pass's detailed route
   left no violation there (0 in 10 iterations); the route ECO's router still
