@@ -330,7 +330,8 @@ ring: interface, section Register map):
 3. Read MBIST_CONTROL until done (bit 2) is set. Bits 27 to 16 give the run's
    length in ``clk`` cycles.
 4. Read BIST_STATUS of each stop (``reg_addr`` 0x0204 + 0x1000 s). Bit
-   2 x bank + half is set for each failing macro.
+   2 x bank + half is set for each failing macro, where half 0 holds bits
+   63:0 of an entry and half 1 bits 127:64.
 
 A start written while ``bist_mode`` is low or while a run is busy is
 ignored. A run takes 1,286 cycles, in the bench and at gate level on the

@@ -51,6 +51,8 @@ scan_in[67:0]              in   clk      chains 0 to 63 in stops (8 each), 64 to
 scan_out[67:0]             out  clk      chain outputs, low while scan_en is low
 =========================  ===  =======  ===========================================
 
+A requester may drop valid before the transfer.
+
 Register map
 ------------
 
@@ -91,7 +93,9 @@ so every queue and handle starts disabled.
 
 A QUEUE_CONFIG or HANDLE_CONFIG write with a size code above 9 is rejected: it
 changes nothing and counts in ERRORS. A write that sets enable from 0 to 1
-clears the entry's pointers.
+clears the entry's pointers. A handle's size code must equal that of its
+destination queue. The base reads back as written. BIST_STATUS half 0 holds
+bits 63:0 of an entry, half 1 bits 127:64.
 
 Gateway registers (target 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,7 +121,8 @@ Offset            Name            Acc   Fields
 ================  ==============  ====  ================================================
 
 An INGRESS_CONFIG write with a size code above 9 is ignored. The gateway has
-no register that counts it.
+no register that counts it. An ingress handle's size code must equal that of
+its destination queue. The base reads back as written.
 
 Control registers (target 9)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -34,7 +34,7 @@ Figures marked *estimate* rest on the SRAM macro's typical-only view.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, lowest stop, writes and reads per 100 cycles | at least 66.66 | 70.83 | bench `test=workload` |
+| Sustained rate, lowest stop, writes and reads per 100 cycles | at least 66.66 | 70.83, measured with one 64-entry queue per stop and T = 16 (at T = 16 the rate needs queues of 32 entries or more) | bench `test=workload` |
 | Write latency, handshake to the read that returns it | at most 20 cycles | 15 | bench `test=latency` |
 | Read latency | at most 4 cycles | 4 | bench `test=latency` |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
