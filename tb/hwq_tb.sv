@@ -218,9 +218,10 @@ module hwq_tb;
     core_stage <= core_sync2;
   end
 
-  // rst_n edges as seen at the pin
+  // rst_n and reg_req edges as seen at the pins
   real rst_n_fall = -1.0e6;
   real rst_n_rise = -1.0e6;
+  real reg_req_rise = -1.0e6;
 
   always @(negedge rst_n) begin
     rst_n_fall = $realtime;
@@ -228,6 +229,10 @@ module hwq_tb;
 
   always @(posedge rst_n) begin
     rst_n_rise = $realtime;
+  end
+
+  always @(posedge reg_req) begin
+    reg_req_rise = $realtime;
   end
 
   function automatic bit in_ack_crossing(real at);
@@ -948,13 +953,19 @@ module hwq_tb;
     repeat (delay % 10) #0.001;
   endtask
 
-  // Resets at a given phase after a clock edge, each at its minimum length
+  // Resets at a given phase after a clock edge, each at its minimum length.
+  // A phase of rst_n past one clk period delays the fall by whole cycles.
+  // They are counted on clk, because a long wait in picosecond steps slows
+  // the simulation several times.
   task automatic pulse_rst_n(int phase_ps);
+    int period_ps;
+    period_ps = int'(period_ns * 1000.0);
     @(posedge clk);
-    wait_ps(phase_ps);
+    repeat (phase_ps / period_ps) @(posedge clk);
+    wait_ps(phase_ps % period_ps);
     rst_n = 1'b0;
     repeat (4) @(posedge clk);
-    wait_ps(phase_ps);
+    wait_ps(phase_ps % period_ps);
     rst_n = 1'b1;
   endtask
 
@@ -2018,20 +2029,22 @@ module hwq_tb;
 
   //--------------------------------------------------------------------------
   // Resets in each cycle of a register access between the clocks
-  task automatic disturbed_write(int kind, int offset_cycles, int phase, logic [31:0] value,
-                                 output bit acked, output real ack_time, output bit aborted);
+  task automatic disturbed_access(int kind, bit write, int target, int offset, int offset_cycles, int phase,
+                                  logic [31:0] value, output bit acked, output real ack_time, output bit aborted,
+                                  output logic [31:0] rdata);
     int waited;
     longint start;
     acked = 1'b0;
     aborted = 1'b0;
     ack_time = 0.0;
+    rdata = '0;
     while (reg_busy) begin
       @(negedge ctl_clk);
     end
     reg_busy = 1'b1;
     @(negedge ctl_clk);
-    reg_addr = reg_address(5, REG_CONTROL);
-    reg_write = 1'b1;
+    reg_addr = reg_address(target, offset);
+    reg_write = write;
     reg_wdata = value;
     reg_req = 1'b1;
     start = cycle;
@@ -2060,13 +2073,14 @@ module hwq_tb;
           if (reg_ack && !acked) begin
             acked = 1'b1;
             ack_time = $realtime - CTL_PERIOD_NS / 2.0;
+            rdata = reg_rdata;
             reg_req = 1'b0;
           end
           if (acked && !reg_ack) begin
             break;
           end
           if (waited > REG_TIMEOUT) begin
-            fail($sformatf("write pending across a reset (kind %0d, offset %0d) never finished", kind, offset_cycles));
+            fail($sformatf("access pending across a reset (kind %0d, offset %0d) never finished", kind, offset_cycles));
             break;
           end
         end
@@ -2074,6 +2088,22 @@ module hwq_tb;
     join
     reg_busy = 1'b0;
   endtask
+
+  // Where an acknowledge lies against the last rst_n pulse: 0 before the
+  // fall, 1 inside the crossing window, 2 for an access made after the reset
+  function automatic int ack_outcome(real ack_time, string what);
+    if (ack_time < rst_n_fall) begin
+      return 0;
+    end
+    if (ack_time <= rst_n_fall + ACK_CROSSING_NS) begin
+      return 1;
+    end
+    if (ack_time < rst_n_rise + SETTLE_CYCLES * period_ns) begin
+      fail($sformatf("%s: acknowledged at %0.2f ns, less than %0d clk cycles after rst_n rose at %0.2f ns",
+                     what, ack_time, SETTLE_CYCLES, rst_n_rise));
+    end
+    return 2;
+  endfunction
 
   task automatic test_reset_crossing();
     logic [31:0] old_value;
@@ -2088,7 +2118,15 @@ module hwq_tb;
     string what;
     bit ok;
     int outcomes [3];
+    int wrong [3];
+    int outcome;
     real latest_crossing;
+    real fall_after_request;
+    int targets [2];
+    int offsets [2];
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [31:0] pattern;
 
     // Length of an undisturbed access, in clk cycles
     start = cycle;
@@ -2103,7 +2141,7 @@ module hwq_tb;
       for (int offset = 0; offset <= span; offset++) begin
         new_value = control_word(1 + (offset + 7 * kind) % 31, 64 + offset + 48 * kind);
         phase = random_phase();
-        disturbed_write(kind, offset, phase, new_value, acked, ack_time, aborted);
+        disturbed_access(kind, 1'b1, 5, REG_CONTROL, offset, phase, new_value, acked, ack_time, aborted, value);
         wait_out_of_reset();
         reg_read_word(5, REG_CONTROL, value);
         case (kind)
@@ -2121,21 +2159,12 @@ module hwq_tb;
             ok = 1'b1;
             if (!acked) begin
               fail($sformatf("%s: write never acknowledged", what));
-            end else if (ack_time < rst_n_fall) begin
-              ok = value == CONTROL_RESET;
-              outcomes[0]++;
-            end else if (ack_time <= rst_n_fall + ACK_CROSSING_NS) begin
-              ok = value == CONTROL_RESET;
-              outcomes[1]++;
-              if (ack_time - rst_n_fall > latest_crossing) begin
-                latest_crossing = ack_time - rst_n_fall;
-              end
             end else begin
-              ok = value == new_value;
-              outcomes[2]++;
-              if (ack_time < rst_n_rise + SETTLE_CYCLES * period_ns) begin
-                fail($sformatf("%s: acknowledged at %0.2f ns, less than %0d clk cycles after rst_n rose at %0.2f ns",
-                               what, ack_time, SETTLE_CYCLES, rst_n_rise));
+              outcome = ack_outcome(ack_time, what);
+              outcomes[outcome]++;
+              ok = value == ((outcome == 2) ? new_value : CONTROL_RESET);
+              if (outcome == 1 && ack_time - rst_n_fall > latest_crossing) begin
+                latest_crossing = ack_time - rst_n_fall;
               end
             end
           end
@@ -2166,6 +2195,43 @@ module hwq_tb;
                  outcomes[0], outcomes[1], latest_crossing, outcomes[2]);
       end
     end
+
+    // Reads across rst_n alone, of two read-only registers with different bus
+    // latencies and with write data that is neither value. At 1 ns the first
+    // clk edge comes 0.7 ns after reg_req, so rst_n falls 7.0 to 21.0 ns after
+    // the request, at five phases of clk and never on a rising ctl_clk edge.
+    targets = '{TARGET_CONTROL, 2};
+    offsets = '{REG_RING_INFO, REG_STOP_INFO};
+    outcomes = '{0, 0, 0};
+    wrong = '{0, 0, 0};
+    latest_crossing = 0.0;
+    for (int fall_ps = 6300; fall_ps <= 20300; fall_ps += 200) begin
+      for (int r = 0; r < 2; r++) begin
+        expected = model.register_value(targets[r], offsets[r], mask);
+        pattern = 32'ha5a5_0000 | fall_ps / 100;
+        disturbed_access(0, 1'b0, targets[r], offsets[r], 0, fall_ps, pattern, acked, ack_time, aborted, value);
+        fall_after_request = rst_n_fall - reg_req_rise;
+        wait_out_of_reset();
+        what = $sformatf("read of %h, rst_n fell %0.2f ns after reg_req", reg_address(targets[r], offsets[r]), fall_after_request);
+        if (!acked) begin
+          fail($sformatf("%s: read never acknowledged", what));
+          continue;
+        end
+
+        outcome = ack_outcome(ack_time, what);
+        outcomes[outcome]++;
+        if (outcome == 1 && ack_time - rst_n_fall > latest_crossing) begin
+          latest_crossing = ack_time - rst_n_fall;
+        end
+        if (value !== expected) begin
+          wrong[outcome]++;
+          fail($sformatf("%s: reg_rdata %h, expected %h (reg_wdata %h), reg_ack rose %0.2f ns after rst_n fell",
+                         what, value, expected, pattern, ack_time - rst_n_fall));
+        end
+      end
+    end
+    $display("rst_n read sweep: %0d reads acknowledged before rst_n fell (%0d wrong), %0d up to %0.2f ns after it (%0d wrong), %0d made after the reset (%0d wrong)",
+             outcomes[0], wrong[0], outcomes[1], latest_crossing, wrong[1], outcomes[2], wrong[2]);
 
     // The ring works after all of that
     model.landing_limit = WRITE_LATENCY_LIMIT;

@@ -103,11 +103,14 @@ module hwq_reg_bridge (
   // acknowledge raised just before the reset can still be crossing for up to
   // 13 ns, and ctl_clk then samples the read data, which a new access on the
   // bus would overwrite. The wait also lets a request level that ctl_clk has
-  // already dropped reach us, so that access is not made twice.
+  // already dropped reach us, so that access is not made twice. The count
+  // sits on the port step with the acknowledge level. On the core step it
+  // would still read full in the cycle after the acknowledge level fell, and
+  // a request made then overwrites the answer that ctl_clk has yet to take.
   assign settled = &settle;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!port_rst_n) begin
       settle <= '0;
     end else if (!settled) begin
       settle <= settle + 1'b1;
@@ -140,5 +143,19 @@ module hwq_reg_bridge (
       acknowledge_level <= 1'b0;
     end
   end
+
+  // Registers may power up in any state, so the check starts at the first
+  // reset. Only the assertion reads reset_seen, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_request_in_reset : assert property (@(posedge clk) disable iff (!reset_seen)
+      !core_rst_n |-> !bus_request)
+    else $error("bus request made while the clk side is in reset");
 
 endmodule
