@@ -92,6 +92,15 @@ Icarus Verilog, KLayout and, for the protocol models, rumur.
 
 ## Open items
 
+- **The top's layouts predate the register bridge's reset fix** (d936b1a,
+  runs/reg_read_reset.rst). The stop's RTL is unchanged and its sign-off
+  stands; the top needs a new build and sign-off on the changed RTL.
+- **Return path across a minimum reset.** With `rst_n` held for the minimum
+  four cycles and the top's synchronizer acting one edge after stop 0's, the
+  last flit that the gateway sent before the reset reaches stop 0 after stop 0
+  has left reset: a data flit counts in FLIT_DROPS, and a reserved or marked
+  slot circulates with no owner until the next reset. Shown by
+  `scripts/probe/return_reset.sh`, not mended (runs/reg_read_reset.rst).
 - **The top is not signed off.** The build with the station's fence has
   routed to 0 violations; its route ECO's reroute (the first of the whole
   design from the guides), route fix, final stage and sign-off are open
@@ -145,4 +154,5 @@ Earlier passes' status and notes: runs/history.rst. Run table: runs/runs.csv.
 
 The RTL is frozen at commit 9d84c93; from there an RTL change needs a reason
 from a report, a review finding or a failing test, stated in its commit and
-in runs/.
+in runs/. The register bridge has changed since, at d936b1a
+(runs/reg_read_reset.rst).
