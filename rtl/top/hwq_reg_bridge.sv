@@ -155,7 +155,7 @@ module hwq_reg_bridge (
   end
 
   a_no_request_in_reset : assert property (@(posedge clk) disable iff (!reset_seen)
-      !core_rst_n |-> !bus_request)
+      (!core_rst_n) |-> (!bus_request))
     else $error("bus request made while the clk side is in reset");
 
 endmodule

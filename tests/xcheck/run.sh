@@ -7,20 +7,25 @@ out=${XCHECK_OUT:-build/tb/xcheck}
 mkdir -p "$out"
 kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# Icarus does not parse concurrent assertions, so the configuration bus comes
-# from a copy without its one assertion, which the Verilator bench runs. The
-# copy must differ from the source by exactly that statement.
-awk '/a_request_held : assert property/ { skip = 1 } !skip { print } skip && /\$error\(/ { skip = 0 }' \
-  rtl/top/hwq_cfg_bus.sv > "$out/hwq_cfg_bus.sv"
-removed=$(diff rtl/top/hwq_cfg_bus.sv "$out/hwq_cfg_bus.sv" | grep -c '^<')
-if [ "$removed" -ne 3 ]; then
-  echo "XCHECK FAIL: expected to drop the 3 lines of the bus's assertion, dropped $removed"
-  exit 1
-fi
+# Icarus does not parse concurrent assertions, so each module that holds one
+# comes from a copy without it (the Verilator bench runs them). Each copy must
+# differ from its source by exactly the three lines of each assertion.
+strip_assertions() {
+  local file=$1 copy=$2 count removed
+  awk '/^ *[a-z_]+ : assert property/ { skip = 1 } !skip { print } skip && /\$error\(/ { skip = 0 }' "$file" > "$copy"
+  count=$(grep -c 'assert property' "$file")
+  removed=$(diff "$file" "$copy" | grep -c '^<')
+  if [ "$removed" -ne $((3 * count)) ]; then
+    echo "XCHECK FAIL: expected to drop $((3 * count)) lines of assertions from $file, dropped $removed"
+    exit 1
+  fi
+}
+
 top_rtl=()
 for file in rtl/top/*.sv; do
-  if [ "$file" = rtl/top/hwq_cfg_bus.sv ]; then
-    top_rtl+=("$out/hwq_cfg_bus.sv")
+  if grep -q 'assert property' "$file"; then
+    strip_assertions "$file" "$out/$(basename "$file")"
+    top_rtl+=("$out/$(basename "$file")")
   else
     top_rtl+=("$file")
   fi
