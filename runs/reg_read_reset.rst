@@ -109,5 +109,21 @@ Layout
 ------
 
 The change lies in the top's register bridge. The stop's RTL is unchanged,
-so its sign-off stands. Every top layout up to the fifteenth pass predates
-the fix, and no top layout or sign-off has run with it.
+so its sign-off stands: its rebuild from the committed sources on an empty
+build folder signed off again with the same figures (SIGNOFF PASS, 29
+checks, setup +9.0 ps, hold +7.4 ps). Every top layout up to the fifteenth
+pass predates the fix. The first top build with it (7d18091, on that stop's
+views) reached global route:
+
+=====================  ==============  =============  ==========
+Stage                  Setup WNS (ps)  TNS (ps)       Hold (ps)
+=====================  ==============  =============  ==========
+Placement (ideal)      -77.4           -839.3         -21.7
+Tree repair            -180.4          -3,066.0       +4.4
+Global route repair    -12.3           -34.1          +5.1
+=====================  ==============  =============  ==========
+
+Global route has no overflow. Its worst endpoints are the egress
+``noc_out_valid`` (-12.3 ps) and NoC data inputs (-8.3 ps and less). The
+detailed route, route ECO, final stage and top sign-off have not run with
+the fix.

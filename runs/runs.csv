@@ -124,3 +124,7 @@ ring_pass15_station_grt,hwq_ring,global route and repair (probe),-16.5,-34.8,5.3
 ring_pass15_flat_probe,both,flat timing on the route ECO's database (probe),-57.2,-6078.7,7.4,,1727,,"func only: slow setup -57.2 ps (315 endpoints; station bits, then client_rd_valid into the stops' credits at up to -50.2 ps), slow hold +6.3 ps, fast setup +219.5 ps and hold +7.4 ps; answer chain stop 0 -25.8 ps (scripts/probe/answer_chain.tcl); top netlist from route_eco.odb with route_fix.spef, the stop's sign-off netlist and view SPEF"
 ring_pass15_station_route,hwq_ring,detailed route (probe build),,,,,0,,"separate build with the flow of this pass, 12 threads: 9,176, 2,252, 1,993, 243, 100, 71, 51, 51, 25, 12, 3, 3, 0 in 13 iterations, 8,294 s"
 ring_pass15_station_route_eco,hwq_ring,route ECO repair (probe build; reroute not finished),-184.7,-2160.7,9.2,,,,"same build: extracted -207.3 / -2.6 ps; worst u_cfg_bus.req_wdata[30] (answer chain), 2 slew pins, 313 cells new or resized, 560 nets changed or named; full reroute of 24,882 nets from the guides started, no figure"
+stop_rebuild15_signoff,hwq_stop,sign-off,9.0,,7.4,,0,11323,"make stop-final stop-views on an empty build folder of a new machine, 8 threads, then make stop-signoff at 7d18091 (the stop's sources unchanged since its sign-off): synthesis to detailed route 53 min, first ECO 66 min, second ECO 50 min (reroute to 0 in 14 iterations), final and GDS at 2 h 50 min; SIGNOFF PASS, 29 passed (frozen, antenna, rebuilt, levels, faults not applicable), setup +9.0 ps and hold +7.4 ps, the signed-off stop's figures"
+ring_pass16_place,hwq_ring,placement,-77.4,-839.3,-21.7,,,,"make ring-route with the stage wrapper scripts/probe/upto_grt.sh at 7d18091, 4 threads, on stop_rebuild15's views: first top build with the register bridge's reset fix; synthesis 2,790 flops, 12,518 cells; placement 440 s, ideal clocks"
+ring_pass16_cts,hwq_ring,tree and tree repair,-180.4,-3066.0,4.4,,,,"same build: tree 787 s, mean register arrival 965.3 ps against 954.8 ps for the stops' registers; tree repair 272 s, 259 NoC delay cells by each input's hold need, 131 of 132 NoC inputs meet hold"
+ring_pass16_grt,hwq_ring,global route,-12.3,-34.1,5.1,0,,,"same build: after global route -51.6 / +5.0 ps, after repair -12.3 ps (u_gateway.u_egress.noc_out_valid, then NoC data inputs in_data[89] -8.3 and in_data[13] -6.9 ps) and hold +5.1 ps; no overflow (M2 41.8%, M4 42.8%); grt 357 s; a few slew pins 1.1 ps over 320 ps; stopped before detailed route, which the session's time did not allow"

@@ -23,8 +23,12 @@ output register and routes the whole design again from the guides after each
 post-route repair. A build with both reached global route at -16.5 ps setup,
 +5.3 ps hold and no overflow, and its detailed route converged to 0; its
 route ECO then read the configuration answer chain at -184.7 ps after repair,
-so that chain is the top's limit. Every miss of the ninth pass
-stands in `signoff/pending` with its figure and cause.
+so that chain is the top's limit. The register bridge's reset fix changed
+the top's RTL after all of those builds. The stop, rebuilt from the committed
+sources on an empty build folder, signed off again with the same figures, and
+the first top build on the fixed RTL reached global route at -12.3 ps setup,
++5.1 ps hold and no overflow (runs/reg_read_reset.rst). Every miss of the
+ninth pass stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -93,9 +97,10 @@ Icarus Verilog, KLayout and, for the protocol models, rumur.
 
 ## Open items
 
-- **The top's layouts predate the register bridge's reset fix** (d936b1a,
-  runs/reg_read_reset.rst). The stop's RTL is unchanged and its sign-off
-  stands; the top needs a new build and sign-off on the changed RTL.
+- **The top's routed layouts predate the register bridge's reset fix**
+  (d936b1a, runs/reg_read_reset.rst). The stop's RTL is unchanged and its
+  sign-off stands. The top build on the fixed RTL has reached global route;
+  its detailed route, route ECO, final stage and sign-off are open.
 - **Return path across a minimum reset.** With `rst_n` held for the minimum
   four cycles and the top's synchronizer acting one edge after stop 0's, the
   last flit that the gateway sent before the reset reaches stop 0 after stop 0
