@@ -127,4 +127,4 @@ ring_pass15_station_route_eco,hwq_ring,route ECO repair (probe build; reroute no
 stop_rebuild15_signoff,hwq_stop,sign-off,9.0,,7.4,,0,11323,"make stop-final stop-views on an empty build folder of a new machine, 8 threads, then make stop-signoff at 7d18091 (the stop's sources unchanged since its sign-off): synthesis to detailed route 53 min, first ECO 66 min, second ECO 50 min (reroute to 0 in 14 iterations), final and GDS at 2 h 50 min; SIGNOFF PASS, 29 passed (frozen, antenna, rebuilt, levels, faults not applicable), setup +9.0 ps and hold +7.4 ps, the signed-off stop's figures"
 ring_pass16_place,hwq_ring,placement,-77.4,-839.3,-21.7,,,,"make ring-route with the stage wrapper scripts/probe/upto_grt.sh at 7d18091, 4 threads, on stop_rebuild15's views: first top build with the register bridge's reset fix; synthesis 2,790 flops, 12,518 cells; placement 440 s, ideal clocks"
 ring_pass16_cts,hwq_ring,tree and tree repair,-180.4,-3066.0,4.4,,,,"same build: tree 787 s, mean register arrival 965.3 ps against 954.8 ps for the stops' registers; tree repair 272 s, 259 NoC delay cells by each input's hold need, 131 of 132 NoC inputs meet hold"
-ring_pass16_grt,hwq_ring,global route,-12.3,-34.1,5.1,0,,,"same build: after global route -51.6 / +5.0 ps, after repair -12.3 ps (u_gateway.u_egress.noc_out_valid, then NoC data inputs in_data[89] -8.3 and in_data[13] -6.9 ps) and hold +5.1 ps; no overflow (M2 41.8%, M4 42.8%); grt 357 s; a few slew pins 1.1 ps over 320 ps; stopped before detailed route, which the session's time did not allow"
+ring_pass16_grt,hwq_ring,global route,-12.3,-34.1,5.1,0,,,"same build: after global route -51.6 / +5.0 ps, after repair -12.3 ps (u_gateway.u_egress.noc_out_valid, then NoC data inputs in_data[89] -8.3 and in_data[13] -6.9 ps) and hold +5.1 ps; no overflow (M2 41.8%, M4 42.8%); grt 357 s; a few slew pins 1.1 ps over 320 ps; stopped before detailed route, which there was no time left to finish"
