@@ -123,13 +123,17 @@ eco_report "route eco" "after repair on the extracted wires, the new nets not ye
 
 set changed [eco_place_changed $before]
 puts "ring route eco: [llength $changed] cells new or resized"
-# The new and changed nets get resistance-aware layers, for the tenth of them with the least slack, although
-# the global route stage no longer uses them (runs/ring_pass10.rst): this call routes only the nets that the
-# ECO changed, and the trunk's nets are not among them (the leaf clock nets of resized flops are). A trial of
+# The new and changed nets get resistance-aware layers, for the tenth of them with the least slack, as in the
+# global route stage: this call routes only the nets that the ECO changed, and the trunk's nets are not among
+# them (the leaf clock nets of resized flops are). A trial of
 # the ninth pass's ECO without the flags stopped on DRT-1231 at the same pin, and its router's restart ran worse
 # over its first four iterations (12,493, 4,071, 3,659, 2,761 violations against 9,444, 3,439, 3,121, 2,215;
 # runs/ring_pass9.rst).
-global_route -end_incremental -resistance_aware -critical_nets_percentage 10 \
+# A route fix's incremental route on the fourteenth build stopped with GRT-0116 (congestion) and ended the
+# stage (runs/ring_pass15.rst). The stop's route ECO meets the same with the flag: the few global-route cells
+# over capacity are reported here and in the congestion report, and the router, which routes the design from
+# the guides below, resolves them or reports its violations.
+global_route -end_incremental -allow_congestion -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file $reports/route_eco_congestion.rpt
 
 # The nets at the router's violations and every signal net on a new or changed cell are counted. The

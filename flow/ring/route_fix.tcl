@@ -63,7 +63,11 @@ eco_size_setup
 eco_report "route fix" "after sizing"
 set changed [eco_place_changed $before]
 puts "ring route fix: [llength $changed] cells resized"
-global_route -end_incremental -resistance_aware -critical_nets_percentage 10 \
+# A route fix's incremental route on the fourteenth build stopped with GRT-0116 (congestion) and ended the
+# stage (runs/ring_pass15.rst). The stop's route ECO meets the same with the flag: the few global-route cells
+# over capacity are reported here and in the congestion report, and the router, which routes the design from
+# the guides below, resolves them or reports its violations.
+global_route -end_incremental -allow_congestion -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file $reports/route_fix_congestion.rpt
 
 foreach name $changed {
