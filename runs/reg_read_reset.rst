@@ -124,6 +124,15 @@ Global route repair    -12.3           -34.1          +5.1
 =====================  ==============  =============  ==========
 
 Global route has no overflow. Its worst endpoints are the egress
-``noc_out_valid`` (-12.3 ps) and NoC data inputs (-8.3 ps and less). The
-detailed route, route ECO, final stage and top sign-off have not run with
-the fix.
+``noc_out_valid`` (-12.3 ps) and NoC data inputs (-8.3 ps and less).
+
+The same build then ran every later stage and the top's sign-off at 8ac7f73
+(runs/ring_pass16.rst): detailed route, route ECO and route fix each routed
+the design to 0 violations in the end (the detailed route left 2), and
+sign-off ended SIGNOFF FAIL with 25 checks passing. Routing, DRC, shorts and
+opens, equivalence, the gate-level bench and the parasitics check pass. The
+misses stand in ``signoff/pending``: setup -98.4 ps on the configuration
+answer chain, hold -17.5 ps at the fast corner on the NoC inputs, 7 slew
+pins up to 338.1 ps, and 108 n-wells without a tap. No violated path in the
+sign-off's timing reports (every mode and corner) starts or ends in the
+register bridge.

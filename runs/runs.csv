@@ -128,3 +128,8 @@ stop_rebuild15_signoff,hwq_stop,sign-off,9.0,,7.4,,0,11323,"make stop-final stop
 ring_pass16_place,hwq_ring,placement,-77.4,-839.3,-21.7,,,,"make ring-route with the stage wrapper scripts/probe/upto_grt.sh at 7d18091, 4 threads, on stop_rebuild15's views: first top build with the register bridge's reset fix; synthesis 2,790 flops, 12,518 cells; placement 440 s, ideal clocks"
 ring_pass16_cts,hwq_ring,tree and tree repair,-180.4,-3066.0,4.4,,,,"same build: tree 787 s, mean register arrival 965.3 ps against 954.8 ps for the stops' registers; tree repair 272 s, 259 NoC delay cells by each input's hold need, 131 of 132 NoC inputs meet hold"
 ring_pass16_grt,hwq_ring,global route,-12.3,-34.1,5.1,0,,,"same build: after global route -51.6 / +5.0 ps, after repair -12.3 ps (u_gateway.u_egress.noc_out_valid, then NoC data inputs in_data[89] -8.3 and in_data[13] -6.9 ps) and hold +5.1 ps; no overflow (M2 41.8%, M4 42.8%); grt 357 s; a few slew pins 1.1 ps over 320 ps; stopped before detailed route, which there was no time left to finish"
+ring_pass16_route,hwq_ring,detailed route,,,,,2,,"make ring-signoff at 8ac7f73 resumed the build at the detailed route, 12 threads: 8,595, 2,228, 1,634, 162, 89, 37 ... 2 violations after 29 iterations (two M2 shorts at x = 740.5 um), 5,418 s"
+ring_pass16_route_eco,hwq_ring,route ECO,-136.1,-1679.8,4.1,,0,,"same build: extracted -126.2 / -15.7 ps; after repair (new nets on estimates) -136.1 ps at u_cfg_bus.req_wdata[28] and +4.1 ps; 108 slew buffers, 57 cells sized, 183 hold buffers; full reroute of 24,857 nets from the guides to 0 in 20 iterations; 5,264 s"
+ring_pass16_route_fix,hwq_ring,route fix,-57.2,-1486.2,-16.9,,0,,"same build: extracted -141.7 ps (u_gateway.in_data[32]) and +4.0 ps; 44 threshold-voltage swaps gave -57.2 ps (u_stop1/client_rd_valid) and hold -16.9 ps; reroute of 25,465 nets to 0 in 14 iterations; 3,451 s"
+ring_pass16_signoff,hwq_ring,sign-off,-98.4,,-17.5,,0,117729,"same build, signoff 1.6d, 14 jobs: SIGNOFF FAIL, 25 passed; failed routing and record (the ninth pass's pending row and recorded die area); open slack (setup answer chain, hold NoC inputs at FF, -2.4 ps at TT), electrical (7 slew pins, 338.1 ps), lvs (108 n-wells without a tap); parasitics passes"
+ring_pass16_flat,both,project checks on the sign-off outputs,-102.5,-17583.2,-23.0,,,,"scripts/own_checks.sh: flat setup -102.5 ps func and mbist slow (answer chain; client_rd_valid into the stops up to -89.3 ps), hold -23.0 ps fast (noc_in_queue[0]), shift fast -11.8 ps; stop budgets miss by up to 71.2 ps (client inputs at stop 0); port clocks 99.5 ps; SRAM slack 73.3 ps func; cells, SLVT, IR pass"
