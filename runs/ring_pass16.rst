@@ -133,3 +133,31 @@ into ``u_client_port.credits`` by up to -89.3 ps (stop 1), -87.1 ps (stop
 Into stop 7 at the fast corner hold misses by up to -14.9 ps
 (``client_rsp_ready[7]`` into ``u_client_port.tail_count[1]``).
 
+
+The port clocks (``scripts/check_targets.tcl``) miss in func and mbist: the
+top's clk port registers spread 175.3 ps at the slow corner, and stop 7's
+``u_regs.cfg_rsp_rdata[0]`` stands 99.5 ps off the mean (67.9 ps at the
+fast corner; the ninth pass read 61.9 and 67.7 ps). The stop port budgets
+(``scripts/stop_budgets.tcl``), run on both levels' final netlists for the
+first time, miss in every mode: the client inputs reach the stops after the
+stop's 400 ps input delay, at stop 0 by up to 71.2 ps at the slow corner
+(``client_wr_data[29]``) and 46.2 ps at the fast. SRAM slack passes (73.3 ps
+in func, 186.6 ps in mbist, *estimate*); cells (stop 30,370, top 21,839,
+all 264,799), SLVT share (12.2% in all) and IR drop summed with the stop's
+(2.25% against 3%) pass. Scan shift passes on every chain (stop 8 x 601, top
+698, 698, 698, 696), the gate-level MBIST runs 1,286 cycles and each of the
+64 planted faults flags its own macro, and the four-state reset check and the
+floorplan check pass. In all: 15 passed, 12 failed (the five flat timing
+runs above, three budget runs and four port clock runs).
+
+Open
+----
+
+- The configuration answer chain: the RTL's way (capturing the answer where
+  the two chains join) or layer RC taken from this design's own extraction
+  at placement and global route.
+- Hold at the NoC inputs: the route fix's setup sizing needs a hold guard,
+  or a hold repair after it.
+- The n-wells: a tap cell in each row piece between the via stacks'
+  placement blockages.
+- The client window, the port clocks and the 7 slew pins.
