@@ -109,6 +109,11 @@ Sign-off
   pin slew 36.3 ps at the typical), equiv, gatesim, bench, coverage,
   mutants.
 
+With the routing and parasitics rows removed and the other rows renewed in
+``signoff/pending``, ``signoff run signoff/hwq_ring.toml -j 8 --record`` on
+the same build ended SIGNOFF OPEN: 26 passed, open lvs, slack and
+electrical with the figures above, and wrote ``runs/signoff.csv``.
+
 Project checks
 --------------
 

@@ -133,3 +133,4 @@ ring_pass16_route_eco,hwq_ring,route ECO,-136.1,-1679.8,4.1,,0,,"same build: ext
 ring_pass16_route_fix,hwq_ring,route fix,-57.2,-1486.2,-16.9,,0,,"same build: extracted -141.7 ps (u_gateway.in_data[32]) and +4.0 ps; 44 threshold-voltage swaps gave -57.2 ps (u_stop1/client_rd_valid) and hold -16.9 ps; reroute of 25,465 nets to 0 in 14 iterations; 3,451 s"
 ring_pass16_signoff,hwq_ring,sign-off,-98.4,,-17.5,,0,117729,"same build, signoff 1.6d, 14 jobs: SIGNOFF FAIL, 25 passed; failed routing and record (the ninth pass's pending row and recorded die area); open slack (setup answer chain, hold NoC inputs at FF, -2.4 ps at TT), electrical (7 slew pins, 338.1 ps), lvs (108 n-wells without a tap); parasitics passes"
 ring_pass16_flat,both,project checks on the sign-off outputs,-102.5,-17583.2,-23.0,,,,"scripts/own_checks.sh: flat setup -102.5 ps func and mbist slow (answer chain; client_rd_valid into the stops up to -89.3 ps), hold -23.0 ps fast (noc_in_queue[0]), shift fast -11.8 ps; stop budgets miss by up to 71.2 ps (client inputs at stop 0); port clocks 99.5 ps; SRAM slack 73.3 ps func; cells, SLVT, IR pass"
+ring_pass16_signoff_record,hwq_ring,sign-off,-98.4,,-17.5,,0,117729,"same build, signoff run --record -j 8 with the renewed pending rows: SIGNOFF OPEN, 26 passed; open lvs, slack, electrical; record not applicable under --record; wrote runs/signoff.csv"

@@ -3,20 +3,20 @@ hwq_ring,bench_mbist_cycles,1286
 hwq_ring,bench_read_latency_max,4
 hwq_ring,bench_stop_rate_pct,70.83
 hwq_ring,bench_write_latency_max,15
-hwq_ring,cell_area_um2,3412.43
-hwq_ring,core_area_um2,114584
-hwq_ring,die_area_um2,115301
+hwq_ring,cell_area_um2,3437.1
+hwq_ring,core_area_um2,116403
+hwq_ring,die_area_um2,117729
 hwq_ring,excepted_endpoints,2460
 hwq_ring,exceptions,29
-hwq_ring,hold_slack_ns,8e-05
+hwq_ring,hold_slack_ns,-0.01753
 hwq_ring,max_delays_ns,11
 hwq_ring,multicycles,3
 hwq_ring,period_ns,1
-hwq_ring,power_mw,222.905
-hwq_ring,setup_slack_ns,-0.097878
-hwq_ring,synth_cells,12544
+hwq_ring,power_mw,224.333
+hwq_ring,setup_slack_ns,-0.098411
+hwq_ring,synth_cells,12518
 hwq_ring,timed_endpoints,29031
-hwq_ring,wire_length_um,568972
+hwq_ring,wire_length_um,566346
 hwq_stop,bench_mbist_cycles,1286
 hwq_stop,bench_read_latency_max,4
 hwq_stop,bench_stop_rate_pct,70.83

@@ -20,9 +20,10 @@ its DRC, parasitics, IR drop, clocks, equivalence and gate-level bench
 pass. Its open misses are listed in `signoff/pending`: setup -98.4 ps on
 the configuration answer chain, hold -17.5 ps at the fast corner on the NoC
 inputs, 7 pins up to 338.1 ps over the 320 ps slew limit, and 108 n-wells
-without a tap. The two checks that failed outright, routing and record,
-failed on the pending rows and run table of the ninth pass, which this
-pass brought up to date.
+without a tap. Routing and record failed on the ninth pass's pending row
+and recorded figures; with both renewed, a second run on the same build
+(`--record`) ended SIGNOFF OPEN: 26 passed, open lvs, slack and
+electrical.
 
 ## Targets and results
 
