@@ -7,7 +7,7 @@ JOBS ?= 14
 SIGNOFF_RECORD ?=
 export SIGNOFF_RECORD
 
-.PHONY: all views test ci bench bench-stop bench-ring early model xcheck mutants-proof signoff pin-orders
+.PHONY: all views test ci bench bench-stop bench-ring early model xcheck reset-spread mutants-proof signoff pin-orders
 
 # Hand-off views of both levels from a clean checkout: GDS, LEF, Liberty per corner, netlist, SPEF per corner,
 # SDC per mode, and the pin orders
@@ -16,7 +16,7 @@ views: stop-views ring-views
 	$(MAKE) --no-print-directory pin-orders
 
 # Checks run on every landing, each counted in the closing line
-CI_STEPS := bench-stop bench-ring stop-ci early xcheck mutants-proof
+CI_STEPS := bench-stop bench-ring stop-ci early xcheck reset-spread mutants-proof
 
 test:
 	@passed=0; failed=0; \
@@ -72,6 +72,10 @@ model:
 # Four-state reset check
 xcheck:
 	bash tests/xcheck/run.sh
+
+# The bench with rst_n reaching each reset synchronizer at its own delay
+reset-spread:
+	bash tests/reset_spread/run.sh
 
 # Equivalence of the surviving mutants in the func and mbist modes
 mutants-proof:

@@ -215,21 +215,23 @@ one in the top for ``rst_n``, one in the register bridge for
 ``ctl_rst_n``), so it is synchronized on assertion as well as release. The
 first edge after the synchronizer's output falls clears every ready and
 valid output of the domain, and the next edge clears the logic behind them,
-so no port completes a transfer while its logic is in reset. Release runs
-in the same order. The specification, section Resets, gives the behaviour
-of each reset alone.
+so no port completes a transfer while its logic is in reset. Both steps
+release on the same edge. The specification, section Resets, gives the
+behaviour of each reset alone and derives the minimum lengths.
 
 =========  ==============================  ==========================================
 Reset      Minimum length                  Edges it must cover
 =========  ==============================  ==========================================
-rst_n      4 cycles of ``clk``, 4 ns       synchronizer (2), port stage, core stage
+rst_n      6 cycles of ``clk``, 6 ns       return path (3), spread between synchronizers (2), arrival edge
 ctl_rst_n  4 cycles of ``ctl_clk``, 20 ns  synchronizer (2), port stage, core stage
 =========  ==============================  ==========================================
 
-In ``shift`` both clocks run at 100 MHz, so the same four cycles last
-40 ns. A clock must run while its reset is low, since the reset acts only
+In ``shift`` both clocks run at 100 MHz, so the same lengths last 60 ns
+and 40 ns. A clock must run while its reset is low, since the reset acts only
 through clock edges, and the two resets may be released in either order.
-The bench applies each reset at exactly these lengths, alone and together.
+The bench applies each reset at exactly these lengths, alone and together,
+and ``make reset-spread`` applies ``rst_n`` at its minimum length with the
+synchronizers taking it on different edges.
 Inside the block, ``rst_n`` must reach all nine synchronizers within
 1,000 ps of its pin, and ``ctl_rst_n`` its synchronizer within the same
 bound, with no hold check (``flow/sdc/hwq_ring_ports.sdc``). Reads in flight

@@ -15,6 +15,10 @@ module hwq_tb;
   localparam int REG_TIMEOUT = 400;
   localparam int SETTLE_CYCLES = 15;
 
+  // Minimum length of rst_n in the specification. Only a run that shows what
+  // a shorter reset leaves behind sets +rst_cycles.
+  localparam int RST_CYCLES = 6;
+
   // An acknowledge raised on clk before rst_n acts can still reach reg_ack
   // two ctl_clk periods after rst_n falls, plus up to one more period before
   // the acknowledge synchronizer first samples it.
@@ -302,7 +306,13 @@ module hwq_tb;
   longint egress_landing_max = 0;
   bit quiet_reported = 1'b0;
   bit core_open_before = 1'b0;
+  bit core_open_lagged = 1'b0;
   bit core_stage_before = 1'b0;
+
+  // Set where the synchronizers may take rst_n up to one edge apart: the
+  // outputs are then judged quiet from one edge later
+  bit reset_lag = 1'b0;
+  int rst_cycles = RST_CYCLES;
 
   initial begin
     for (int a = 0; a < AGENTS; a++) begin
@@ -599,8 +609,9 @@ module hwq_tb;
   function automatic void bench_step();
     bit quiet;
     bit core_reset;
-    quiet = !core_open_before;
+    quiet = !core_open_before && !(reset_lag && core_open_lagged);
     core_reset = !core_stage_before;
+    core_open_lagged = core_open_before;
     core_open_before = core_sync2 & core_stage;
     core_stage_before = core_stage;
 
@@ -964,7 +975,7 @@ module hwq_tb;
     repeat (phase_ps / period_ps) @(posedge clk);
     wait_ps(phase_ps % period_ps);
     rst_n = 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (rst_cycles) @(posedge clk);
     wait_ps(phase_ps % period_ps);
     rst_n = 1'b1;
   endtask
@@ -985,7 +996,7 @@ module hwq_tb;
     ctl_rst_n = 1'b0;
     fork
       begin
-        repeat (4) @(posedge clk);
+        repeat (rst_cycles) @(posedge clk);
         wait_ps(phase_ps);
         rst_n = 1'b1;
       end
@@ -1886,7 +1897,7 @@ module hwq_tb;
       end
     end
 
-    @(posedge clk);
+    repeat (rst_cycles - 3) @(posedge clk);
     wait_ps(phase_ps);
     rst_n = 1'b1;
     wait_out_of_reset();
@@ -2025,6 +2036,127 @@ module hwq_tb;
     drain(1500, "traffic after resets");
     check_counters("after resets");
     check_pointers(4, 0, "after resets");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // rst_n at its minimum length on a full ring, with the synchronizers taking
+  // it up to one edge apart (tests/reset_spread delays their inputs). Nothing
+  // sent before the reset may be left after it: every counter as the model
+  // gives it, and a write to the next stop read at the no-contention latency
+  // in each of the 12 ring phases, which a stray marked slot would delay.
+  localparam int RING_PHASES = 12;
+  localparam int SPREAD_ROUNDS = 8;
+
+  task automatic phase_write(int producer, int phase, output longint written, output longint latency);
+    int consumer;
+    int waited;
+    longint count_before;
+    consumer = (producer + 1) % STOPS;
+    read_mode[consumer] = READ_POLL;
+    read_queues[consumer] = '{1};
+    response_mode[consumer] = READY_ALWAYS;
+    wait_cycles(6);
+    while (cycle % RING_PHASES != phase) begin
+      @(posedge clk);
+    end
+    count_before = write_count[producer];
+    write_list[producer].push_back(1);
+    write_mode[producer] = WRITE_LIST;
+    waited = 0;
+    while (!(write_count[producer] != count_before && last_entry[producer].taken) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    written = -1;
+    latency = -1;
+    if (write_count[producer] == count_before || !last_entry[producer].taken) begin
+      fail($sformatf("write from stop %0d in ring phase %0d never read back", producer, phase));
+    end else begin
+      written = last_entry[producer].written;
+      latency = last_entry[producer].landed - last_entry[producer].written;
+    end
+    read_mode[consumer] = READ_IDLE;
+    wait_cycles(8);
+  endtask
+
+  task automatic test_reset_spread();
+    int phase;
+    int expected;
+    longint written;
+    longint latency;
+    logic [RING_PHASES-1:0] phases_seen;
+
+    // The streams overload the ring on purpose and wait for credit, which no
+    // bound limits, so the model's landing bound is only a backstop here
+    reset_lag = 1'b1;
+    model.landing_limit = 400;
+    for (int round = 0; round < SPREAD_ROUNDS; round++) begin
+      // Full ring: each stop streams to the stop before it, so every flit
+      // but stop 0's passes the gateway and the return path, and stations
+      // mark after waiting 0 to 2 cycles
+      for (int s = 0; s < STOPS; s++) begin
+        connect(s, 0, (s + STOPS - 1) % STOPS, 0, 0, 6);
+        set_control(s, 16, random_below(3));
+      end
+      for (int s = 0; s < STOPS; s++) begin
+        write_mode[s] = WRITE_STREAM;
+        write_handle[s] = 0;
+        read_mode[s] = READ_POLL;
+        read_queues[s] = '{0};
+        response_mode[s] = READY_ALWAYS;
+      end
+      wait_cycles(200 + random_below(100));
+
+      // Clients stop offering as rst_n falls
+      phase = 1 + random_below(int'(period_ns * 1000.0) - 1);
+      $display("round %0d: rst_n low for %0d cycles, falling %0d ps after an edge, at cycle %0d",
+               round, rst_cycles, phase, cycle);
+      @(posedge clk);
+      wait_ps(phase);
+      rst_n = 1'b0;
+      for (int a = 0; a < AGENTS; a++) begin
+        write_mode[a] = WRITE_IDLE;
+      end
+      for (int s = 0; s < STOPS; s++) begin
+        read_mode[s] = READ_IDLE;
+      end
+      repeat (rst_cycles) @(posedge clk);
+      wait_ps(phase);
+      rst_n = 1'b1;
+      wait_out_of_reset();
+      check_counters($sformatf("round %0d, after the reset", round));
+
+      // One write to the next stop in each ring phase
+      for (int s = 0; s < STOPS; s++) begin
+        connect(s, 1, (s + 1) % STOPS, 1, 0, 4);
+      end
+      for (int s = 0; s < STOPS; s++) begin
+        expected = (s == STOPS - 1) ? 8 : 4;
+        phases_seen = '0;
+        for (int k = 0; k < RING_PHASES; k++) begin
+          phase_write(s, k, written, latency);
+          if (written >= 0) begin
+            phases_seen[written % RING_PHASES] = 1'b1;
+            if (latency != expected) begin
+              fail($sformatf("round %0d: write from stop %0d to stop %0d at cycle %0d read after %0d cycles, expected %0d",
+                             round, s, (s + 1) % STOPS, written, latency, expected));
+            end
+          end
+        end
+        if (phases_seen != '1) begin
+          fail($sformatf("round %0d: writes from stop %0d covered ring phases %b only", round, s, phases_seen));
+        end
+      end
+      check_counters($sformatf("round %0d, after the writes to the next stop", round));
+
+      // A long reset clears whatever the round left
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (2 * RST_CYCLES) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_out_of_reset();
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -2908,6 +3040,7 @@ module hwq_tb;
     model = new();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rst_cycles=%d", rst_cycles));
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h0000_0100_0000_01b3);
     void'(random64());
     $display("hwq_tb: test %s, seed %0d", test_name, seed);
@@ -2932,6 +3065,7 @@ module hwq_tb;
       "mbist_fault": test_mbist(1'b1);
       "resets": test_resets();
       "reset_crossing": test_reset_crossing();
+      "reset_spread": test_reset_spread();
       "directed": test_directed();
       "starvation": test_starvation();
       default: fail($sformatf("unknown test %s", test_name));

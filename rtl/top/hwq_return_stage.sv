@@ -2,8 +2,8 @@
 // local copy of the reset, one cycle after its input, and passes that copy on
 // to the next stage, so no reset wire spans more than one stage's leg of the
 // strip in a cycle: the first stage takes the core reset, and the last one
-// clears three cycles after it. The ring is idle for far longer than that
-// after every reset, since all queues and handles reset disabled.
+// clears three cycles after it. A flit sent before the reset can therefore
+// reach stop 0 three cycles late, which the minimum length of rst_n covers.
 module hwq_return_stage
   import hwq_pkg::*;
 (

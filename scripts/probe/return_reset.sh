@@ -11,7 +11,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module return_
   rtl/hwq_pkg.sv rtl/lib/hwq_sync.sv rtl/lib/hwq_reset_sync.sv rtl/stop/hwq_station.sv rtl/top/hwq_return_stage.sv \
   scripts/probe/return_reset_tb.sv > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 
-for low in 4 5; do
+for low in 4 5 6; do
   for delay in 0 300 600 900; do
     for marked in 0 1; do
       for offset in 0 1 2 3 4 5 6; do

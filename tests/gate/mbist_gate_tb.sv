@@ -188,7 +188,7 @@ module mbist_gate_tb;
 
     set_fault();
 
-    // Both resets, longer than their minimum of four cycles
+    // Both resets, longer than their minimum lengths
     repeat (8) @(posedge ctl_clk);
     @(negedge clk);
     rst_n = 1'b1;

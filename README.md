@@ -69,8 +69,12 @@ The test command, run by CI on every landing:
 
 It runs the testbench, mutants and coverage through `signoff` at both
 levels, the stop's flow through global placement with its checks, the early
-sign-off runs of both levels, the four-state reset check and the mutants'
-equivalence runs, and ends with a line `N passed, N failed`.
+sign-off runs of both levels, the four-state reset check, the reset spread
+runs and the mutants' equivalence runs, and ends with a line
+`N passed, N failed`. The reset spread runs (`make reset-spread`) wrap the
+testbench so that `rst_n` reaches each of the nine reset synchronizers at its
+own delay, up to the 1,000 ps bound; since they force signals inside the
+design, which the sign-off bench must not do, they run outside `signoff`.
 
 `make` builds the hand-off views of both levels from a clean checkout (GDS,
 LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) and the pin
@@ -123,12 +127,6 @@ Icarus Verilog, KLayout and, for the protocol models, rumur.
   fix repairs no slew.
 - **Port clocks:** the top's port registers spread 175.3 ps at the slow
   corner; stop 7's answer register stands 99.5 ps off the mean.
-- **Return path across a minimum reset.** With `rst_n` held for the minimum
-  four cycles and the top's synchronizer acting one edge after stop 0's, the
-  last flit that the gateway sent before the reset reaches stop 0 after stop 0
-  has left reset: a data flit counts in FLIT_DROPS, and a reserved or marked
-  slot circulates with no owner until the next reset. Shown by
-  `scripts/probe/return_reset.sh`, not mended (runs/reg_read_reset.rst).
 - The stop's second ECO repairs setup by sizing alone (RSZ-0074 on its
   buffering).
 - The integration notes still give the ninth pass's figures.
@@ -147,7 +145,7 @@ Earlier passes' status and notes: runs/history.rst. Run table: runs/runs.csv.
 | `signoff/` | sign-off configurations, the specification's limits, pending misses |
 | `scripts/` | the project's own checks: floorplan, scan shift, gate-level MBIST, flat timing, stop port budgets, SRAM slack, targets; pin orders, pictures |
 | `formal/` | equivalence runs of the surviving mutants |
-| `tests/` | four-state reset check, gate-level testbenches, directed cases from the protocol models |
+| `tests/` | four-state reset check, reset spread runs, gate-level testbenches, directed cases from the protocol models |
 | `runs/` | run table, run records, layout pictures |
 
 The RTL is frozen at commit 9d84c93; from there an RTL change needs a reason
