@@ -43,6 +43,8 @@ RING_GRT_ODB := $(RING_BUILD)/grt.odb
 RING_ROUTE_ODB := $(RING_BUILD)/route.odb
 RING_ROUTE_ECO_ODB := $(RING_BUILD)/route_eco.odb
 RING_ROUTE_FIX_ODB := $(RING_BUILD)/route_fix.odb
+RING_HOLD_ECO_ODB := $(RING_BUILD)/hold_eco.odb
+RING_HOLD_FIX_ODB := $(RING_BUILD)/hold_fix.odb
 RING_CLOCK_ECO_ODB := $(RING_BUILD)/clock_eco.odb
 RING_FINAL := $(RING_BUILD)/final
 
@@ -124,10 +126,28 @@ ring-route: ring-cts
 	      RING_SPEF=$(RING_BUILD)/route_fix.spef RING_OUT=$(RING_ROUTE_FIX_ODB) \
 	      openroad -exit -no_init -threads $(RING_ROUTE_THREADS) flow/ring/route_fix.tcl && \
 	    rm -f $(RING_BUILD)/route_fix.spef'
+	@$(RING_STAGE) $(RING_BUILD)/hold_eco.hash $(RING_BUILD)/logs/hold_eco.log $(RING_ROUTE_FIX_ODB) \
+	  $(RING_BUILD)/reports/route_fix_drc.rpt flow/ring/route_eco_extract.tcl flow/ring/hold_eco.tcl flow/ring/drc_report.tcl \
+	  flow/ring/nets.tcl flow/ring/eco.tcl $(RING_CORNER_TCL) -- \
+	  sh -c 'env $(RING_LATE_ENV) RING_IN=$(RING_ROUTE_FIX_ODB) RING_SPEF=$(RING_BUILD)/hold_eco.spef \
+	      $(RING_OPENROAD) flow/ring/route_eco_extract.tcl && \
+	    env $(RING_LATE_ENV) RING_IN=$(RING_ROUTE_FIX_ODB) RING_ROUTE_DRC=$(RING_BUILD)/reports/route_fix_drc.rpt \
+	      RING_SPEF=$(RING_BUILD)/hold_eco.spef RING_OUT=$(RING_HOLD_ECO_ODB) \
+	      openroad -exit -no_init -threads $(RING_ROUTE_THREADS) flow/ring/hold_eco.tcl && \
+	    rm -f $(RING_BUILD)/hold_eco.spef'
+	@$(RING_STAGE) $(RING_BUILD)/hold_fix.hash $(RING_BUILD)/logs/hold_fix.log $(RING_HOLD_ECO_ODB) \
+	  $(RING_BUILD)/reports/hold_eco_drc.rpt flow/ring/route_eco_extract.tcl flow/ring/hold_fix.tcl flow/ring/drc_report.tcl \
+	  flow/ring/nets.tcl flow/ring/eco.tcl $(RING_CORNER_TCL) -- \
+	  sh -c 'env $(RING_LATE_ENV) RING_IN=$(RING_HOLD_ECO_ODB) RING_SPEF=$(RING_BUILD)/hold_fix.spef \
+	      $(RING_OPENROAD) flow/ring/route_eco_extract.tcl && \
+	    env $(RING_LATE_ENV) RING_IN=$(RING_HOLD_ECO_ODB) RING_ROUTE_DRC=$(RING_BUILD)/reports/hold_eco_drc.rpt \
+	      RING_SPEF=$(RING_BUILD)/hold_fix.spef RING_OUT=$(RING_HOLD_FIX_ODB) \
+	      openroad -exit -no_init -threads $(RING_ROUTE_THREADS) flow/ring/hold_fix.tcl && \
+	    rm -f $(RING_BUILD)/hold_fix.spef'
 
 ring-final: ring-route
-	@$(RING_STAGE) $(RING_BUILD)/final.hash $(RING_BUILD)/logs/final.log $(RING_ROUTE_FIX_ODB) flow/ring/final.tcl flow/ring/nets.tcl -- \
-	  env $(RING_LATE_ENV) RING_IN=$(RING_ROUTE_FIX_ODB) RING_FINAL=$(RING_FINAL) \
+	@$(RING_STAGE) $(RING_BUILD)/final.hash $(RING_BUILD)/logs/final.log $(RING_HOLD_FIX_ODB) flow/ring/final.tcl flow/ring/nets.tcl -- \
+	  env $(RING_LATE_ENV) RING_IN=$(RING_HOLD_FIX_ODB) RING_FINAL=$(RING_FINAL) \
 	  $(RING_OPENROAD) flow/ring/final.tcl
 	@$(RING_STAGE) $(RING_BUILD)/gds.hash $(RING_BUILD)/logs/gds.log $(RING_FINAL)/hwq_ring.def $(RING_STOP_LEF) $(RING_STOP_GDS) -- \
 	  $(MAKE) --no-print-directory -f flow/ring.mk ring-gds RING_STOP_GDS="$(RING_STOP_GDS)"

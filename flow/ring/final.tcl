@@ -17,6 +17,15 @@ if {[check_antennas -report_file $reports/final_antennas.rpt]} {
   check_antennas -report_file $reports/final_antennas.rpt
 }
 
+# The via stacks' placement blockages (flow/ring/place.tcl) keep cells with pins from beneath the stacks, and
+# they cut the rows of the NoC port corner into pieces whose n-wells reached no tap (108 at the sixteenth
+# pass's sign-off). Fillers have no pins, so the blockages go before the fill, which joins the wells again.
+set blockages [[ord::get_db_block] getBlockages]
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+puts "ring: [llength $blockages] placement blockages removed ahead of the fill"
+
 # Fill every free site, in each threshold flavour, since a filler must match the implant of its neighbours (the
 # stop's fill stopped with DPL-0050 on LVT fillers alone). Decap cells are left out because, placed after
 # routing, they can sit against wires.
