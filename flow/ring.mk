@@ -65,7 +65,7 @@ RING_LATE_ENV = $(RING_ENV) RING_REPORTS=$(RING_BUILD)/reports
 RING_CORNER_TCL := flow/ring/corners.tcl flow/ring/latency.tcl flow/common/constraints.tcl $(RING_SDC) $(RING_STOP_LIB) \
                    $(subst _slow.lib,_fast.lib,$(RING_STOP_LIB)) $(subst _slow.lib,_slow.latency,$(RING_STOP_LIB))
 
-.PHONY: ring-synth ring-floorplan ring-pdn ring-place ring-cts ring-route ring-clock-eco ring-final ring-gds ring-views
+.PHONY: ring-synth ring-floorplan ring-pdn ring-place ring-cts ring-route ring-clock-eco ring-hold-fix ring-final ring-gds ring-views
 .PHONY: ring-signoff ring-clean
 
 ring-synth:
@@ -135,19 +135,10 @@ ring-route: ring-cts
 	      RING_SPEF=$(RING_BUILD)/hold_eco.spef RING_OUT=$(RING_HOLD_ECO_ODB) \
 	      openroad -exit -no_init -threads $(RING_ROUTE_THREADS) flow/ring/hold_eco.tcl && \
 	    rm -f $(RING_BUILD)/hold_eco.spef'
-	@$(RING_STAGE) $(RING_BUILD)/hold_fix.hash $(RING_BUILD)/logs/hold_fix.log $(RING_HOLD_ECO_ODB) \
-	  $(RING_BUILD)/reports/hold_eco_drc.rpt flow/ring/route_eco_extract.tcl flow/ring/hold_fix.tcl flow/ring/drc_report.tcl \
-	  flow/ring/nets.tcl flow/ring/eco.tcl $(RING_CORNER_TCL) -- \
-	  sh -c 'env $(RING_LATE_ENV) RING_IN=$(RING_HOLD_ECO_ODB) RING_SPEF=$(RING_BUILD)/hold_fix.spef \
-	      $(RING_OPENROAD) flow/ring/route_eco_extract.tcl && \
-	    env $(RING_LATE_ENV) RING_IN=$(RING_HOLD_ECO_ODB) RING_ROUTE_DRC=$(RING_BUILD)/reports/hold_eco_drc.rpt \
-	      RING_SPEF=$(RING_BUILD)/hold_fix.spef RING_OUT=$(RING_HOLD_FIX_ODB) \
-	      openroad -exit -no_init -threads $(RING_ROUTE_THREADS) flow/ring/hold_fix.tcl && \
-	    rm -f $(RING_BUILD)/hold_fix.spef'
 
 ring-final: ring-route
-	@$(RING_STAGE) $(RING_BUILD)/final.hash $(RING_BUILD)/logs/final.log $(RING_HOLD_FIX_ODB) flow/ring/final.tcl flow/ring/nets.tcl -- \
-	  env $(RING_LATE_ENV) RING_IN=$(RING_HOLD_FIX_ODB) RING_FINAL=$(RING_FINAL) \
+	@$(RING_STAGE) $(RING_BUILD)/final.hash $(RING_BUILD)/logs/final.log $(RING_HOLD_ECO_ODB) flow/ring/final.tcl flow/ring/nets.tcl -- \
+	  env $(RING_LATE_ENV) RING_IN=$(RING_HOLD_ECO_ODB) RING_FINAL=$(RING_FINAL) \
 	  $(RING_OPENROAD) flow/ring/final.tcl
 	@$(RING_STAGE) $(RING_BUILD)/gds.hash $(RING_BUILD)/logs/gds.log $(RING_FINAL)/hwq_ring.def $(RING_STOP_LEF) $(RING_STOP_GDS) -- \
 	  $(MAKE) --no-print-directory -f flow/ring.mk ring-gds RING_STOP_GDS="$(RING_STOP_GDS)"
@@ -161,6 +152,20 @@ ring-clock-eco: ring-route
 	  flow/ring/clock_units.tcl flow/ring/nets.tcl $(RING_CORNER_TCL) -- \
 	  env $(RING_LATE_ENV) RING_IN=$(RING_ROUTE_ODB) RING_OUT=$(RING_CLOCK_ECO_ODB) \
 	  openroad -exit -no_init -threads $(RING_ROUTE_THREADS) flow/ring/clock_eco.tcl
+
+# Last fix on the hold ECO's database (flow/ring/hold_fix.tcl): a faster threshold voltage for each driver of a
+# pin over the slew limit, and a reroute from the guides for the 4 violations that the hold ECO's router left.
+# Not chained ahead of the final stage until a run of it has been signed off (runs/ring_pass17.rst).
+ring-hold-fix: ring-route
+	@$(RING_STAGE) $(RING_BUILD)/hold_fix.hash $(RING_BUILD)/logs/hold_fix.log $(RING_HOLD_ECO_ODB) \
+	  $(RING_BUILD)/reports/hold_eco_drc.rpt flow/ring/route_eco_extract.tcl flow/ring/hold_fix.tcl flow/ring/drc_report.tcl \
+	  flow/ring/nets.tcl flow/ring/eco.tcl $(RING_CORNER_TCL) -- \
+	  sh -c 'env $(RING_LATE_ENV) RING_IN=$(RING_HOLD_ECO_ODB) RING_SPEF=$(RING_BUILD)/hold_fix.spef \
+	      $(RING_OPENROAD) flow/ring/route_eco_extract.tcl && \
+	    env $(RING_LATE_ENV) RING_IN=$(RING_HOLD_ECO_ODB) RING_ROUTE_DRC=$(RING_BUILD)/reports/hold_eco_drc.rpt \
+	      RING_SPEF=$(RING_BUILD)/hold_fix.spef RING_OUT=$(RING_HOLD_FIX_ODB) \
+	      openroad -exit -no_init -threads $(RING_ROUTE_THREADS) flow/ring/hold_fix.tcl && \
+	    rm -f $(RING_BUILD)/hold_fix.spef'
 
 # GDS from the DEF with the platform's layer map. The stops come from their own GDS when it exists, otherwise
 # they stay LEF abstracts and their cells are empty. The .lyt finds its LEFs relative to the DEF's folder.
