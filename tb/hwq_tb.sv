@@ -11,6 +11,9 @@ module hwq_tb;
   localparam int READ_LATENCY = 4;
   localparam int WRITE_LATENCY_LIMIT = 20;
   localparam int MBIST_CYCLE_LIMIT = 4000;
+  // Length of an MBIST run from start to done in clk cycles (Hardware queue
+  // ring: specification, section MBIST)
+  localparam int MBIST_RUN_CYCLES = 1286;
   localparam int RESPONSE_BUFFER = 6;
   localparam int REG_TIMEOUT = 400;
   localparam int SETTLE_CYCLES = 15;
@@ -1748,6 +1751,20 @@ module hwq_tb;
     logic [31:0] status;
     int polls;
     bit busy_seen;
+    // The count in MBIST_CONTROL is sampled on clk at some edge between the
+    // start and the end of each register read, so between two reads during a
+    // run it advances by at least the clk edges from the end of the first read
+    // to the start of the second, and by at most those from the start of the
+    // first to the end of the second.
+    longint read_start;
+    longint read_end;
+    longint busy_start;
+    longint busy_end;
+    int busy_count;
+    int busy_reads;
+    int advance;
+
+    busy_reads = 0;
 
     if (with_fault) begin
       sram_fault_pkg::fault_stop = "u_stop3";
@@ -1769,8 +1786,23 @@ module hwq_tb;
     polls = 0;
     do begin
       wait_cycles(100);
+      read_start = cycle;
       reg_read_word(TARGET_CONTROL, REG_MBIST_CONTROL, control);
+      read_end = cycle;
       busy_seen |= control[1];
+      if (control[1]) begin
+        if (busy_reads > 0) begin
+          advance = int'(control[27:16]) - busy_count;
+          if (advance < read_start - busy_end - 1 || advance > read_end - busy_start + 1) begin
+            fail($sformatf("MBIST cycle count went from %0d to %0d during the run, over %0d to %0d clk cycles",
+                           busy_count, control[27:16], read_start - busy_end, read_end - busy_start));
+          end
+        end
+        busy_count = int'(control[27:16]);
+        busy_start = read_start;
+        busy_end = read_end;
+        busy_reads++;
+      end
       polls++;
     end while (!control[2] && polls < 80);
 
@@ -1785,8 +1817,14 @@ module hwq_tb;
       fail("MBIST never reported busy");
     end
     $display("FIGURE mbist_cycles %0d", control[27:16]);
-    if (control[27:16] >= MBIST_CYCLE_LIMIT || control[27:16] < 1280) begin
-      fail($sformatf("MBIST took %0d cycles", control[27:16]));
+    if (control[27:16] >= MBIST_CYCLE_LIMIT) begin
+      fail($sformatf("MBIST took %0d cycles, the limit is under %0d", control[27:16], MBIST_CYCLE_LIMIT));
+    end
+    if (control[27:16] != MBIST_RUN_CYCLES) begin
+      fail($sformatf("MBIST_CONTROL gives a run of %0d cycles, expected %0d", control[27:16], MBIST_RUN_CYCLES));
+    end
+    if (busy_reads < 2) begin
+      fail($sformatf("MBIST_CONTROL read busy %0d times, too few to see its count advance", busy_reads));
     end
 
     for (int s = 0; s < STOPS; s++) begin
