@@ -34,8 +34,10 @@ track on each side, was in detailed route when it was left.
 Commits: the stop's sign-off ran at 254af6d, the top's sixteenth pass at
 8ac7f73 (runs/ring_pass16.rst), its seventeenth at 6caff0a (timing, routing,
 LVS and slew below, runs/ring_pass17.rst), the bench, coverage and
-mutants at 357ef9d (`make bench-stop bench-ring`, the bench with `rst_n` at
-its minimum of six cycles, runs/reset_spread.rst).
+mutants at cd1b050 (`make bench-stop bench-ring` in a CI run on a clean
+clone, the bench with `rst_n` at its minimum of six cycles,
+runs/reset_spread.rst; its MBIST runs require the specification's 1,286
+cycles in MBIST_CONTROL and a count that advances with `clk` during the run).
 Figures marked *estimate* rest on the SRAM macro's typical-only view.
 
 | Target | Limit | Measured | Run |
@@ -44,7 +46,7 @@ Figures marked *estimate* rest on the SRAM macro's typical-only view.
 | Write latency, handshake to the read that returns it | at most 20 cycles | 15 | bench `test=latency` |
 | Read latency | at most 4 cycles | 4 | bench `test=latency` |
 | Coverage, both levels | 90% of lines and branches | 100% and 100% | `signoff --only coverage` |
-| Mutants caught, of the draw and of the control mutants | 26 of 30, 14 of 20 | stop 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (357ef9d); the three survivors are proved equivalent in func and mbist | `signoff --only mutants`, runs/mutants.rst |
+| Mutants caught, of the draw and of the control mutants | 26 of 30, 14 of 20 | stop 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20 (cd1b050); the three survivors are proved equivalent in func and mbist | `signoff --only mutants`, runs/mutants.rst |
 | Cells, placed and routed (plan 22,000 a stop, 12,000 top, 188,000 in all) | reported | stop 30,370, top 21,839, all 264,799 (sixteenth pass) | `scripts/check_targets.tcl`, runs/ring_pass16.rst |
 | Top flops (four chains of 700) | at most 2,800 | 2,790 | top synthesis |
 | Scan chains | at most 700 flops | stop 8 x 601; top 698, 698, 698, 696; shift passes on every chain (sixteenth pass) | `scripts/scan_shift.sh`, runs/ring_pass16.rst |
